@@ -48,10 +48,11 @@ equiv: $(STITCH_DB) tools/equiv_netlist.tcl tools/equiv_job.tcl
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
 # VIEWS
-# laypnr writes the hand-off views from the final database: $(call view_session,SCRIPT,SETTINGS)
+# laypnr writes the hand-off views from the final database: $(call view_session,SCRIPT,SETTINGS),
+# where SETTINGS may name another database as IN_FILE.
 define view_session
-	@mkdir -p $(HANDOFF)/logs
-	@$(2) IN_FILE=$(FINAL_DB) laypnr -exit flow/$(1).tcl > $(HANDOFF)/logs/$(@F).log 2>&1 \
-	    || { tail -20 $(HANDOFF)/logs/$(@F).log; exit 1; }
-	@grep -E "^VIEW" $(HANDOFF)/logs/$(@F).log
+	@mkdir -p $(@D)/logs
+	@IN_FILE=$(FINAL_DB) $(2) laypnr -exit flow/$(1).tcl > $(@D)/logs/$(@F).log 2>&1 \
+	    || { tail -20 $(@D)/logs/$(@F).log; exit 1; }
+	@grep -E "^VIEW" $(@D)/logs/$(@F).log
 endef
