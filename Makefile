@@ -46,7 +46,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: views synth floorplan scan grid gpl place cts grt route final handoff picture check-place \
+.PHONY: views synth floorplan scan grid gpl place cts grt route final handoff handoff-commit picture check-place \
         check-floorplan-fails clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
@@ -116,16 +116,21 @@ $(FINAL_GDS): flow/stream_gds.py $(FINAL_DB)
 
 # HAND-OFF VIEWS
 # The abstract, the netlist, the parasitics and the layout of the routed block, with timing
-# views and constraints for the level above. Each timing view is written in a session of its
-# own corner, so that no other corner's delays leak into it.
+# views and constraints for the level above, named after the kit's corners. Each timing view
+# is written in a session of its own corner, so that no other corner's delays leak into it.
+# The LEF, the timing views and the pin table are committed in handoff/, and sign-off compares
+# them with the ones built here.
 HANDOFF  := $(BUILD)/handoff
 TYP_LIB  := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-LIB_slow    := $(SLOW_LIB)
-LIB_typical := $(TYP_LIB)
-LIB_fast    := $(FAST_LIB)
-CORNERS  := slow typical fast
+CORNER_NAMES := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+LIB_ss_100C_1v60  := $(SLOW_LIB)
+LIB_tt_025C_1v80  := $(TYP_LIB)
+LIB_ff_n40C_1v95  := $(FAST_LIB)
+SPEF_ss_100C_1v60 := slow
+SPEF_tt_025C_1v80 := typical
+SPEF_ff_n40C_1v95 := fast
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).v \
-    $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN_TOP).$(corner).lib $(HANDOFF)/$(DESIGN_TOP).$(corner).spef) \
+    $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(DESIGN_TOP).$(corner).lib $(HANDOFF)/$(DESIGN_TOP).$(corner).spef) \
     $(HANDOFF)/$(DESIGN_TOP).func.sdc $(HANDOFF)/$(DESIGN_TOP).shift.sdc
 
 handoff: $(HANDOFF_FILES)
@@ -136,17 +141,24 @@ $(HANDOFF)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 $(HANDOFF)/$(DESIGN_TOP).v: $(FINAL_DB)
 	@mkdir -p $(@D) && cp $(BUILD)/final/$(@F) $@
 
-$(HANDOFF)/%.spef: $(FINAL_DB)
-	@mkdir -p $(@D) && cp $(BUILD)/final/$(@F) $@
+$(HANDOFF)/$(DESIGN_TOP).%.spef: $(FINAL_DB)
+	@mkdir -p $(@D) && cp $(BUILD)/final/$(DESIGN_TOP).$(SPEF_$*).spef $@
 
 $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).func.sdc &: flow/abstract.tcl $(FINAL_DB)
 	$(call view_session,abstract,MODE_SDC=constraints/func.sdc OUT_LEF=$(HANDOFF)/$(DESIGN_TOP).lef OUT_SDC=$(HANDOFF)/$(DESIGN_TOP).func.sdc)
+	@# The first line of each written view names the script that wrote it.
+	@sed -i '1s|.*|# Abstract of $(DESIGN_TOP), written by flow/abstract.tcl from the final layout (make handoff)|' $(HANDOFF)/$(DESIGN_TOP).lef
 
 $(HANDOFF)/$(DESIGN_TOP).shift.sdc: flow/abstract.tcl $(FINAL_DB)
 	$(call view_session,abstract,MODE_SDC=constraints/shift.sdc OUT_SDC=$@)
 
 $(HANDOFF)/$(DESIGN_TOP).%.lib: flow/timing_model.tcl $(FINAL_DB)
-	$(call view_session,timing_model,CORNER=$* CORNER_LIB=$(LIB_$*) IN_SPEF=$(BUILD)/final/$(DESIGN_TOP).$*.spef OUT_LIB=$@)
+	$(call view_session,timing_model,CORNER=$* CORNER_LIB=$(LIB_$*) IN_SPEF=$(BUILD)/final/$(DESIGN_TOP).$(SPEF_$*).spef OUT_LIB=$@)
+	@sed -i '1s|.*|/* Timing view of $(DESIGN_TOP) at $*, written by flow/timing_model.tcl from the final layout (make handoff) */|' $@
+
+# Copies the views that sign-off compares into handoff/, after a change of the layout.
+handoff-commit: $(HANDOFF)/$(DESIGN_TOP).lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(DESIGN_TOP).$(corner).lib)
+	@mkdir -p handoff && cp $^ handoff/
 
 # PICTURE
 # OpenROAD cannot read the layout tool's database, so pictures and checks read the DEF.
