@@ -46,7 +46,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: views synth floorplan scan grid gpl place cts grt route final handoff handoff-commit picture check-place \
+.PHONY: pin-tables views synth floorplan scan grid gpl place cts grt route final handoff handoff-commit picture check-place \
         check-floorplan-fails clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
@@ -74,8 +74,18 @@ $(SRAM_LEF) $(SRAM_LIB) &: flow/sram_views.tcl $(SRAM_KIT_LEF) $(SRAM_KIT_LIB)
 
 include tools/tools.mk
 
+# PIN TABLES
+# The committed tables for the top level, base and ECO revision, written from the ordering
+# rules. The floorplan places every pin from the base table.
+PIN_TABLE     := handoff/$(DESIGN_TOP).pins.csv
+ECO_PIN_TABLE := handoff/$(DESIGN_TOP)_eco.pins.csv
+
+pin-tables:
+	tclsh scripts/pin_table.tcl base $(PIN_TABLE)
+	tclsh scripts/pin_table.tcl eco $(ECO_PIN_TABLE)
+
 # Each layout stage reads the database of the stage before it and writes its own.
-$(FLOORPLAN_DB): flow/floorplan.tcl flow/load.tcl $(SYNTH_NETLIST) $(SDC_FILES) $(SRAM_LEF) $(SRAM_LIB)
+$(FLOORPLAN_DB): flow/floorplan.tcl flow/load.tcl flow/place_pin_table.tcl $(PIN_TABLE) $(SYNTH_NETLIST) $(SDC_FILES) $(SRAM_LEF) $(SRAM_LIB)
 	$(call layout_stage,floorplan,$(SYNTH_NETLIST))
 
 $(SCAN_DB): flow/scan_swap.tcl flow/load.tcl $(FLOORPLAN_DB)
@@ -131,12 +141,16 @@ SPEF_tt_025C_1v80 := typical
 SPEF_ff_n40C_1v95 := fast
 HANDOFF_FILES := $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).v \
     $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(DESIGN_TOP).$(corner).lib $(HANDOFF)/$(DESIGN_TOP).$(corner).spef) \
-    $(HANDOFF)/$(DESIGN_TOP).func.sdc $(HANDOFF)/$(DESIGN_TOP).shift.sdc
+    $(HANDOFF)/$(DESIGN_TOP).func.sdc $(HANDOFF)/$(DESIGN_TOP).shift.sdc $(HANDOFF)/$(DESIGN_TOP).pins.csv
 
 handoff: $(HANDOFF_FILES)
 
 $(HANDOFF)/$(DESIGN_TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D) && cp $< $@
+
+# The pin table read back from the routed DEF, which sign-off compares with the committed one.
+$(HANDOFF)/$(DESIGN_TOP).pins.csv: scripts/pin_table.tcl $(FINAL_DB)
+	@mkdir -p $(@D) && tclsh scripts/pin_table.tcl def $(FINAL_DEF) $@
 
 $(HANDOFF)/$(DESIGN_TOP).v: $(FINAL_DB)
 	@mkdir -p $(@D) && cp $(BUILD)/final/$(@F) $@
@@ -210,3 +224,4 @@ clean-flow:
 	    $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/place.png
 
 include signoff.mk
+include eco.mk

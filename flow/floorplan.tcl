@@ -96,7 +96,6 @@ proc snap {x} { return [expr {round($x / 0.46) * 0.46}] }
 set west_end     [snap [expr {$die_width / 5.0}]]
 set column_gap   [snap 80.0]
 set column_pitch [expr {$column_gap + [snap $sram_width]}]
-set east_start   [expr {$west_end + 4 * $column_pitch}]
 
 # MACROS
 # Bank b is found by the index in its instance name, bank 0 westmost. The low word sits north
@@ -135,23 +134,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2
 
 # PINS
-# Vertical edges take pins on met3 and horizontal edges on met2. The north edge stays free:
-# its west fifth is kept for the pixel bus of the late change.
-set half_height [expr {$die_height / 2.0}]
-set link_span   300.0
-set clock_gap_start [expr {$west_end + 2 * $column_pitch}]
-
-set_io_pin_constraint -region left:[expr {$half_height + 20}]-[expr {$die_height - 20}] \
-    -pin_names [get_ports pix_*]
-set_io_pin_constraint -region right:[expr {$half_height - $link_span}]-[expr {$half_height + $link_span}] \
-    -pin_names [get_ports {ltx_* lrx_* clk_link rst_link_n}]
-set_io_pin_constraint -region bottom:[expr {$east_start + 20}]-[expr {$die_width - 20}] \
-    -pin_names [get_ports {ahb_* irq clk_fabric rst_fabric_n}]
-set_io_pin_constraint -region bottom:[expr {$clock_gap_start + 10}]-[expr {$clock_gap_start + $column_gap - 10}] \
-    -pin_names [get_ports {clk_core rst_core_n}]
-set_io_pin_constraint -region bottom:20-[expr {$west_end - 20}] \
-    -pin_names [get_ports scan_*]
-
-place_pins -hor_layers met3 -ver_layers met2 -corner_avoidance 20 -exclude top:*
+# Every signal pin goes where the committed pin table for the top level puts it. The table is
+# written for the frozen outline, so the die must not have moved.
+if {abs($die_width - 4816.20) > 0.005 || abs($die_height - 1204.08) > 0.005} {
+    error [format "floorplan: die %.2f x %.2f um differs from the pin table's 4816.20 x 1204.08 um" $die_width $die_height]
+}
+source flow/place_pin_table.tcl
+puts "FLOORPLAN [place_pins_from_table handoff/usb3_video.pins.csv] pins placed from handoff/usb3_video.pins.csv"
 
 save_stage
