@@ -16,8 +16,10 @@ if {![info exists ::timing_model]} {
 set_load 0.010 [all_outputs]
 
 # TRANSITION
-# The SRAM address and mask pins state 0.04 ns, which no cell meets. They are held to this
-# design limit instead, and the flow reads a copy of the SRAM view without theirs.
+# The SRAM view limits its address and mask pins to 0.04 ns from 10% to 90%, about 0.030 ns in
+# the cells' 20% to 80% terms. Each such pin has a clkinv_16 of its own beside it and is held
+# to the view's limit. The flow reads a copy of the view without that limit, because repair
+# runs before those drivers exist and would stop at the slow corner.
 set_max_transition 1.000 [current_design]
 
 # PORT BUDGETS

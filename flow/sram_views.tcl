@@ -29,8 +29,9 @@ foreach line [split [read_text $kit_lef] \n] {
 write_text [file join $out_dir [file tail $kit_lef]] [string range $lef 0 end-1]
 
 # LIBERTY
-# The address and mask pins carry a 0.04 ns transition limit that no cell meets, which stops
-# repair_design at the slow corner. The flow drops it and the SDC sets the limit instead.
+# The address and mask pins carry a 0.04 ns transition limit, which stops repair_design at the
+# slow corner in the stages before detailed placement gives each pin its own driver. The flow
+# drops it here, and sign-off holds the pins to the kit's view.
 set lib ""
 set dropped 0
 foreach line [split [read_text $kit_lib] \n] {
