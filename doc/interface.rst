@@ -313,6 +313,7 @@ byte    bits    field                 value
 0       7:0     header length         8'h0C
 1       0       FID                   frame ID of the line's frame
 1       1       EOF                   1 on the line that completes S_FRAME lines
+                                      and on a header-only payload
 1       2       PTS present           1
 1       3       SCR present           1
 1       4       reserved              0
@@ -375,7 +376,9 @@ A video payload is one line: the 12-byte header followed by the line's L
 bytes, P = 12 + L bytes in all. It is sent as one transfer of
 ceil(P / 1,024) data packets. Every packet but the last carries 1,024 bytes,
 and the last carries the rest. Packet 0 carries the header and the first
-1,012 line bytes. P is at most 4,108, so a payload has at most five packets.
+1,012 line bytes. P is at most 4,108, so a payload has at most five packets. A header-only
+payload (see Lines and frames) has P = 12 and is one data packet of 12
+bytes.
 
 When P is an exact multiple of 1,024 and zlp enable (S_CTRL[1]) is set, the
 payload is followed by a zero-length data packet. It takes a sequence number,
@@ -435,6 +438,12 @@ Layer", for bulk IN endpoints. The rules seen at the ports are these:
   asks again and gets STALL until firmware writes clear halt. Without this
   ERDY such a host would never ask again, because the halted stream sends
   nothing else.
+* An ERDY stays owed until the link side has taken it from the header
+  queue. If a link reset empties the header queue while a stream's ERDY is
+  still in it, or still on its way to it, the stream owes that ERDY again.
+  It sends it once the link domain is out of reset, under the conditions
+  above (something ready to send, or halted), unless an ACK that grants
+  credit comes first. Resets gives the exact window.
 * Lines leave in the order in which they became complete, per stream. The
   packets of two streams may interleave on the link, and a transaction packet
   of one stream may go out between two data packets of the other.
@@ -488,8 +497,8 @@ A line is kept only if its stream is enabled, its length equals
 L = S_PAYLOAD - 12 with 1 <= L <= 4,096, and it can get a bank. Lines of a
 disabled stream and lines with ``pix_tdest`` >= ``NUM_STREAMS`` are taken at
 full rate and discarded, and they are not counted. Any other discarded line
-is counted in its stream's S_DROPS and sets IRQ_STATUS[0], and the stream's
-next payload carries ERR.
+is counted in its stream's S_DROPS and sets IRQ_STATUS[0], and it marks its
+frame with ERR as given below.
 
 A line is discarded and counted when its length is not L, when it arrives
 after the frame reached S_FRAME lines and before the next start of frame, or
@@ -506,13 +515,57 @@ Frames
   counts towards S_FRAME, kept or discarded, except lines discarded for
   being beyond the count.
 * The line that brings the count to S_FRAME carries EOF.
-* If a frame starts before the previous one reached S_FRAME lines, the new
-  frame's first payload carries ERR. No line is discarded for this.
-* After a core reset and after a stream is enabled, the stream counts as
-  having finished its frame, so lines before the first start of frame are
+* If a frame starts before the previous one reached S_FRAME lines, the
+  previous frame is closed by a header-only payload (below). No line is
+  discarded for this.
+* After a core reset and after a stream is enabled (S_CTRL[0] set while it
+  was clear), the stream counts as having finished its frame, so lines before the first start of frame are
   discarded and counted. With S_FRAME = 0 every line is beyond the count.
+
+Error bit
+~~~~~~~~~
+
+ERR marks only payloads of the frame in which a line was lost.
+
+* A counted discard of a line that is not the last of its frame sets ERR in
+  the stream's next payload. That payload belongs to the same frame, or is
+  the header-only payload that closes it.
 * ERR is carried by one payload for any number of discards before it, and
-  is then cleared.
+  is then cleared. A start of frame also clears it, so no payload carries
+  ERR for an earlier frame.
+* A line beyond the count (after the frame's EOF and before the next start
+  of frame) is discarded and counted, and it sets no ERR.
+* A discard of the line that completes the count is marked by the
+  header-only payload that closes the frame.
+
+Header-only payloads
+~~~~~~~~~~~~~~~~~~~~
+
+A frame whose last line never reaches the host is closed by a header-only
+payload: a video payload of just the 12-byte header, sent as one data packet
+of 12 bytes. Its header carries the FID and presentation time of the frame
+that it closes, with EOF and ERR set. A frame is closed in this way when:
+
+* the line that brings its count to S_FRAME is discarded, after waiting
+  STALL_LIMIT cycles for a bank or for its length, or
+* a start of frame arrives before the frame reached S_FRAME lines. The old
+  frame's header-only payload then goes out ahead of the new frame's first
+  payload, and that payload carries no ERR for the old frame.
+
+In all else a header-only payload is a line of length 0. It needs a bank,
+which it gets under the bank rules below as soon as they allow, ahead of any
+later line of its stream. It takes a sequence number, a window slot and a
+credit, counts in ERDY's number of packets, is sent again on a retry, and
+its bank is freed when it is acknowledged. Because it carries EOF, its
+acknowledgment sets IRQ_STATUS[4]. Its source time clock field is the
+count in the cycle in which it gets its bank.
+
+A stream has at most one header-only payload waiting for a bank. Every later
+line of the stream waits behind it, and is discarded if it waits STALL_LIMIT
+cycles. A frame that needs closing while its stream's earlier header-only
+payload is still waiting has therefore sent nothing to the host, and it is
+not closed. A stream disable or a core reset cancels a waiting header-only
+payload.
 
 Timestamps
 ~~~~~~~~~~
@@ -525,8 +578,8 @@ is free, and later when the line waits for one. A line that starts a frame
 but is discarded after waiting for a bank still starts the frame, and its
 start is the cycle in which it is discarded. The presentation time is the
 count at the start of the frame's first line and is the same in every
-payload of the frame. The source time clock field is the count at the start
-of the payload's own line.
+payload of the frame, its header-only payload included. The source time
+clock field is the count at the start of the payload's own line.
 
 The SOF counter field uses the last ITP with a good CRC-16 whose last word
 left the receive FIFO before the line's start. An ITP that arrives within 16
@@ -550,12 +603,19 @@ A line of an enabled stream gets a free bank only if both hold:
 * after the grant, at least one free bank is left for every other enabled
   stream that holds no bank.
 
+The same rules hold for a header-only payload. A line of a stream whose
+header-only payload waits for a bank gets none. When a header-only payload
+and a line can both get a bank in one cycle, the header-only payload gets
+it, and no line gets a bank or is discarded in that cycle.
+
 Whenever a line cannot get a bank, for any reason, it waits and stalls the
 pixel bus. If no bank is granted within STALL_LIMIT cycles, the line is
 taken at full rate and discarded. The pixel bus sees ``pix_tready`` low for
-at most STALL_LIMIT + 4 cycles in a row for this reason. With STALL_LIMIT = 0
-such a line is discarded at once. A bank freed in one cycle can be granted
-from the next cycle on.
+at most STALL_LIMIT + 4 cycles in a row for this reason, plus one cycle for
+each header-only payload that gets a bank while the line waits (at most one
+per stream). With STALL_LIMIT = 0 such a line is discarded at once, unless
+a header-only payload gets a bank in that cycle. A bank freed in one cycle
+can be granted from the next cycle on.
 
 When a stream is disabled or a cap falls because another stream is enabled,
 banks already held stay with their stream until freed, and the stream gets
@@ -677,7 +737,9 @@ Banks). A line of the stream that is being written is discarded from the
 next beat on, and it is not counted. The stream keeps its halt bit and any
 ERDY that it owes. Its next sequence number goes back to its oldest
 unacknowledged packet, so after the stream is enabled again its new packets
-reuse the numbers of the packets that were never acknowledged.
+reuse the numbers of the packets that were never acknowledged. Writing
+S_CTRL[0] = 1 to a stream that is already enabled changes nothing in its
+frame, banks or flow control.
 
 Writing 1 to S_CTRL[16] clears the stream's halt bit and restarts its
 sequence number at 0 with an empty window and no credit, to match the host,
@@ -743,7 +805,7 @@ transfer.
      - no effect
    * - ``ltx_``
      - An open packet is closed with the abort word, then ``ltx_valid`` stays low. Queued headers and payload words are dropped.
-     - ``ltx_valid`` low at once, and an open packet is cut without a closing word. Packets launched but not sent are lost, and the host's retry brings them again.
+     - ``ltx_valid`` low at once, and an open packet is cut without a closing word. Packets launched but not sent are lost, and the host's retry brings them again. An ERDY not yet taken from the header queue is sent again after the reset.
      - no effect
    * - ``lrx_``
      - ``lrx_ready`` low from at most 3 link cycles after assertion. The receive FIFO is emptied.
@@ -759,9 +821,29 @@ transfer.
      - Low. IRQ_STATUS and IRQ_ENABLE are cleared.
 
 After a link reset alone the core keeps its windows and sequence numbers,
-and launches nothing while the link domain is in reset. After a core reset
-all streams are halted and disabled, every stream owes ERDY (see Flow
-control), all banks are free and the counters are 0. After a fabric reset alone the core-side registers keep their values.
+and launches nothing while the link domain is in reset. A stream whose ERDY
+the reset emptied from the header queue owes it again (see Flow control).
+The link side keeps a header packet in the header queue until ``ltx`` has
+accepted its word 1 (``ltx_valid`` and ``ltx_ready`` high at a ``clk_link``
+edge), and takes it from the queue one ``clk_link`` cycle later. The core
+learns this through the queue's read pointer, synchronized into the core
+domain, so the outcome depends on how long before the assertion of
+``rst_link_n`` the ERDY's word 1 was accepted:
+
+=========================================================  ====================
+ERDY when ``rst_link_n`` is asserted                       after the reset
+=========================================================  ====================
+launched, word 1 not yet accepted on ``ltx``               sent again
+word 1 accepted less than 70 ns before                     may be sent again
+word 1 accepted 70 ns or more before                       not sent again
+=========================================================  ====================
+
+The 70 ns are one ``clk_link`` cycle for the queue and four ``clk_core``
+cycles for the pointer's synchronizer and the core's register.
+
+After a core reset all streams are halted and disabled, every stream owes
+ERDY (see Flow control), all banks are free and the counters are 0. After a
+fabric reset alone the core-side registers keep their values.
 After the first word of a packet that was lost to ``lrx_ready`` falling, the
 receive side discards the rest up to the next ``lrx_first``.
 

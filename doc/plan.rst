@@ -469,7 +469,9 @@ Port budgets
 ------------
 
 Every pixel and link port is registered at the edge with no logic in front,
-and a ``ready`` input drives only a two-entry skid buffer. Inside the block
+and a ``ready`` input drives only a two-entry skid buffer. ``ltx_ready``
+also drives, through one AND gate, the flag that releases a header from the
+header queue once the link has accepted its second word. Inside the block
 a port path has the period less the external budget and the setup
 uncertainty.
 

@@ -81,6 +81,9 @@ All ports are on ``clk_core``. Pulses last one cycle.
    * - ``ack_drop_valid``, ``ack_drop_stream[1:0]``
      - out
      - an ACK outside its stream's window was dropped
+   * - ``erdy_lost``
+     - in
+     - one bit per stream, a pulse from the packetizer: a link reset emptied the header queue while the stream's ERDY was in it or on its way to it
 
 The launch outputs are registers. A stream is granted only while its bit of
 ``launch_ready_stream`` is set and it is not the stream in the launch
@@ -128,7 +131,7 @@ Per-stream state
    * - ERDY owed
      - 1
      - 1
-     - NRDY or a packet with EOB was sent, or the core was reset, and no ERDY since
+     - NRDY or a packet with EOB was sent, the core was reset, or a link reset lost the ERDY, and no ERDY since
    * - NRDY due, STALL due
      - 1 each
      - 0
@@ -162,7 +165,9 @@ A ``line_done`` for an enabled stream appends the bank and line length to the
 stream's line queue. The payload is 12 + L bytes and leaves as
 ceil((12 + L)/1,024) packets. A payload that is an exact multiple of 1,024
 bytes gets one more packet of zero bytes when ``cfg_zlp_enable`` is set, and
-that packet takes a window slot and a credit like any other.
+that packet takes a window slot and a credit like any other. A line of length
+0 is the header-only payload that closes a frame. It is 12 bytes long and
+leaves as one packet.
 
 What an ACK does
 ~~~~~~~~~~~~~~~~
@@ -220,7 +225,7 @@ Merge of both in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Within one cycle the scheduler applies, in this order: the release of one
-queued bank, the ACK, the choice of stream, the launch, the line done, then
+queued bank, a lost ERDY, the ACK, the choice of stream, the launch, the line done, then
 clear-halt and disable. The choice and the launch see the state after the
 ACK. Only streams with their ``launch_ready_stream`` bit set and not in the
 launch register take part. Among them the stream of this cycle's ACK goes
@@ -266,6 +271,20 @@ leaves the stream owing ERDY in the same way. ERDY goes out as soon as a line
 is queued. NRDY is never sent while packets are unacknowledged,
 because a retry may still need them and a host in flow control does not
 accept them.
+
+An ERDY is owed until the link side has taken it from the header queue,
+which it does one link cycle after the link layer accepted the ERDY's last
+word. The packetizer keeps, for each stream, whether its ERDY is between the launch
+and that point, as the core sees the queue's read pointer. It registers this
+every cycle, and in the first cycle in which a link reset holds the queue
+empty it pulses ``erdy_lost`` for every stream whose bit is set. The
+scheduler sets ERDY owed again for those streams. Nothing is launched until
+the link domain is out of reset, because the packetizer clears
+``launch_ready`` and every bit of ``launch_ready_stream`` while the queue is
+held empty, and the ERDY then goes out under the usual conditions. An ERDY
+that the link side took within the read pointer's synchronization delay
+before the reset is sent a second time, which a host that saw the reset
+ignores.
 
 STALL, core reset and clear-halt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -384,7 +403,9 @@ Both models abstract EOB away, together with the flow control that it starts
 and the per-stream ready bits of the packetizer. Also left out of both
 models: the third stream, windows of more than two and the payloads of up to
 five packets (covered by the unit bench), the exact line
-lengths and packet sizes, the ERDY NumP value, clear-halt on a stream that is
+lengths and packet sizes, the ERDY NumP value, the ERDY owed again after a
+link reset (the message model's host leaves flow control after a link reset
+instead), the header-only payload, clear-halt on a stream that is
 not halted, and a disable with messages in flight (the model disables only a
 quiet stream). More than one fault in a run was cut to keep the check under
 five minutes. The host's transaction timeout is modelled only after a reset.

@@ -41,6 +41,7 @@ module line_writer
   output logic [1:0]                   line_start_bank,
   output logic                         line_start_sof,
   output logic                         line_start_eof,
+  output logic                         line_start_close,   // header-only payload, done in the same cycle
   output logic                         line_done_valid,
   output logic [1:0]                   line_done_stream,
   output logic [1:0]                   line_done_bank,
@@ -48,6 +49,10 @@ module line_writer
   output logic                         line_drop_valid,
   output logic [1:0]                   line_drop_stream,
   output logic                         line_drop_sof,
+  output logic                         line_drop_error,    // marks the next payload of its frame
+  output logic                         close_request_valid,
+  output logic [1:0]                   close_request_stream,
+  output logic                         close_request_sof,
 
   // status
   output logic [MAX_STREAMS-1:0][2:0]  stat_banks_held
@@ -278,9 +283,12 @@ module line_writer
   logic [12:0]      line_target;
   logic             line_error;
   logic             line_sof;
+  logic             line_counted;
+  logic             line_eof;
   logic [15:0]      stall_count;
   logic [3:0][11:0] frame_count;
   logic [3:0]       frame_closed;
+  logic [3:0]       close_pending;   // header-only payload waiting for a bank
 
   // FIRST BEAT DECISION
   logic        first_beat;
@@ -289,6 +297,11 @@ module line_writer
   logic [11:0] count_before;
   logic [11:0] count_after;
   logic        beyond_frame;
+  logic        first_eof;
+  logic        early_end;
+  logic        behind_close;
+  logic        close_grant;
+  logic [1:0]  close_stream;
   logic        grant;
   logic        timeout;
   logic        take_first;
@@ -300,10 +313,32 @@ module line_writer
   assign count_before   = head.user ? 12'd0 : frame_count[head_stream];
   assign count_after    = count_before + 12'd1;
   assign beyond_frame   = (frame_closed[head_stream] && !head.user) || count_before >= frame_lines[head_stream];
-  assign grant          = stream_enabled && !beyond_frame && eligible[head_stream];
+  assign first_eof      = !beyond_frame && count_after == frame_lines[head_stream];
+  assign early_end      = head_valid && first_beat && head.user && stream_enabled
+                       && !frame_closed[head_stream] && frame_count[head_stream] < frame_lines[head_stream];
+  assign behind_close   = close_pending[head_stream] || early_end;
+  assign grant          = stream_enabled && !beyond_frame && eligible[head_stream] && !behind_close && !close_grant;
   assign timeout        = stall_count >= stall_limit;
-  assign take_first     = !stream_enabled || beyond_frame || grant || timeout;
+  assign take_first     = !close_grant && (!stream_enabled || beyond_frame || grant || timeout);
   assign take           = in_line | take_first;
+
+  // HEADER-ONLY PAYLOADS
+  // A frame whose last line is lost, or that is cut short by a start of frame, is closed by a
+  // payload of just the class header. It takes a bank between two lines, ahead of every later
+  // line of its stream, and no line moves in the cycle it is granted.
+  logic [3:0] close_candidate;
+
+  always_comb begin
+    close_grant  = 1'b0;
+    close_stream = 2'd0;
+    for (int s = 3; s >= 0; s--) begin
+      close_candidate[s] = close_pending[s] || (early_end && head_stream == 2'(s));
+      if (!in_line && close_candidate[s] && eligible[s]) begin
+        close_grant  = 1'b1;
+        close_stream = 2'(s);
+      end
+    end
+  end
 
   always_comb begin
     if (!stream_enabled) begin
@@ -322,6 +357,8 @@ module line_writer
   logic [9:0]  beat_index;
   logic [12:0] beat_target;
   logic        beat_sof;
+  logic        beat_counted;
+  logic        beat_eof;
   logic [3:0]  beat_bytes;
   logic        keep_legal;
   logic [12:0] bytes_before;
@@ -332,6 +369,8 @@ module line_writer
   logic        beat_done;
   logic        beat_drop;
   logic        write_failed;
+  logic        close_request;
+  logic        close_request_from_drop;
 
   always_comb begin
     beat_bytes = 4'd0;
@@ -357,6 +396,8 @@ module line_writer
       beat_index   = 10'd0;
       beat_target  = line_length[head_stream];
       beat_sof     = head.user;
+      beat_counted = !beyond_frame;
+      beat_eof     = first_eof;
       bytes_before = 13'd0;
     end else begin
       beat_stream  = line_stream;
@@ -365,6 +406,8 @@ module line_writer
       beat_index   = word_index;
       beat_target  = line_target;
       beat_sof     = line_sof;
+      beat_counted = line_counted;
+      beat_eof     = line_eof;
       bytes_before = byte_count;
     end
   end
@@ -381,6 +424,12 @@ module line_writer
   assign write_failed = pop && head.last && beat_mode == MODE_WRITE && !beat_done;
   assign beat_drop    = (pop && head.last && beat_mode == MODE_DROP) || write_failed;
 
+  // A start of frame that cuts its frame short asks for the close of the old frame, and a lost
+  // last line for the close of its own. A request is dropped while the stream still has one
+  // waiting, because every line of the stream since then was discarded.
+  assign close_request_from_drop = beat_drop && beat_counted && beat_eof;
+  assign close_request           = (early_end || close_request_from_drop) && !close_pending[beat_stream];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_line     <= 1'b0;
@@ -392,6 +441,8 @@ module line_writer
       line_target <= 13'd0;
       line_error  <= 1'b0;
       line_sof    <= 1'b0;
+      line_counted <= 1'b0;
+      line_eof    <= 1'b0;
     end else if (pop) begin
       in_line     <= ~head.last;
       line_mode   <= beat_mode;
@@ -402,6 +453,8 @@ module line_writer
       line_target <= beat_target;
       line_error  <= error_after;
       line_sof    <= beat_sof;
+      line_counted <= beat_counted;
+      line_eof    <= beat_eof;
     end else if (!enable[line_stream]) begin
       line_mode   <= MODE_DISCARD;
     end
@@ -421,8 +474,9 @@ module line_writer
   // Lines before the first start of frame after reset or enable are beyond the count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_count  <= '0;
-      frame_closed <= 4'b1111;
+      frame_count   <= '0;
+      frame_closed  <= 4'b1111;
+      close_pending <= 4'b0000;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (!enable[s]) begin
@@ -430,6 +484,16 @@ module line_writer
         end else if (pop && first_beat && head_stream == 2'(s) && !beyond_frame) begin
           frame_count[s]  <= count_after;
           frame_closed[s] <= 1'b0;
+        end else if (early_end && head_stream == 2'(s)) begin
+          frame_closed[s] <= 1'b1;
+        end
+
+        if (!enable[s]) begin
+          close_pending[s] <= 1'b0;
+        end else if (close_grant && close_stream == 2'(s)) begin
+          close_pending[s] <= 1'b0;
+        end else if (close_request && beat_stream == 2'(s)) begin
+          close_pending[s] <= 1'b1;
         end
       end
     end
@@ -446,7 +510,10 @@ module line_writer
       bank_quarantine <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (beat_start && beat_bank == 2'(b)) begin
+        if (close_grant && free_bank == 2'(b)) begin
+          bank_state[b] <= BANK_FULL;
+          bank_owner[b] <= close_stream;
+        end else if (beat_start && beat_bank == 2'(b)) begin
           if (!write_failed) begin
             bank_state[b] <= beat_done ? BANK_FULL : BANK_WRITING;
             bank_owner[b] <= beat_stream;
@@ -498,6 +565,7 @@ module line_writer
       line_start_bank   <= 2'd0;
       line_start_sof    <= 1'b0;
       line_start_eof    <= 1'b0;
+      line_start_close  <= 1'b0;
       line_done_valid   <= 1'b0;
       line_done_stream  <= 2'd0;
       line_done_bank    <= 2'd0;
@@ -505,22 +573,32 @@ module line_writer
       line_drop_valid   <= 1'b0;
       line_drop_stream  <= 2'd0;
       line_drop_sof     <= 1'b0;
+      line_drop_error   <= 1'b0;
+      close_request_valid  <= 1'b0;
+      close_request_stream <= 2'd0;
+      close_request_sof    <= 1'b0;
     end else begin
       write_valid       <= beat_write;
-      line_start_valid  <= beat_start;
-      line_start_stream <= beat_stream;
+      line_start_valid  <= beat_start | close_grant;
+      line_start_stream <= close_grant ? close_stream : beat_stream;
       line_start_bank   <= beat_bank;
-      line_start_sof    <= head.user;
-      line_start_eof    <= count_after == frame_lines[head_stream];
-      line_done_valid   <= beat_done;
-      line_done_stream  <= beat_stream;
+      line_start_sof    <= head.user & ~close_grant;
+      line_start_eof    <= first_eof | close_grant;
+      line_start_close  <= close_grant;
+      line_done_valid   <= beat_done | close_grant;
+      line_done_stream  <= close_grant ? close_stream : beat_stream;
       line_done_bank    <= beat_bank;
-      line_done_bytes   <= bytes_after[12:0];
+      line_done_bytes   <= close_grant ? 13'd0 : bytes_after[12:0];
       line_drop_valid   <= beat_drop;
       line_drop_stream  <= beat_stream;
       // A line that failed after its start already started its frame with
       // line_start, so only a line discarded from its first beat starts one here.
       line_drop_sof     <= beat_drop & beat_sof & ~write_failed;
+      line_drop_error   <= beat_counted & ~beat_eof;
+      close_request_valid  <= close_request;
+      close_request_stream <= beat_stream;
+      // The old frame is closed when a start of frame cuts it short
+      close_request_sof    <= beat_sof & ~early_end & ~write_failed;
     end
   end
 

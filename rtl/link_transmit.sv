@@ -36,6 +36,7 @@ module link_transmit (
 
   typedef struct packed {
     logic        aborted;
+    logic        header_end;   // word 1 of a header packet
     logic        first;
     logic        last;
     logic [7:0]  be;
@@ -59,9 +60,13 @@ module link_transmit (
   // SEQUENCER
   // A data packet starts only once its first payload words are in the FIFO, so
   // that the refill from the banks keeps ahead of the link.
+  // A header stays in the queue until the link has accepted its word 1, so that
+  // the core can still send again an ERDY that a link reset cuts off at the port.
   logic start_packet;
+  logic header_open;
+  logic header_taken;
 
-  assign start_packet = hq_rd_valid
+  assign start_packet = hq_rd_valid & ~header_open
                       & (~header_data | pf_rd_level >= {3'b000, entry.release_words});
 
   always_comb begin
@@ -77,6 +82,7 @@ module link_transmit (
         end
         HEADER_SECOND: begin
           push           = 1'b1;
+          push_beat.header_end = 1'b1;
           push_beat.last = ~header_data;
           push_beat.be   = 8'hFF;
           push_beat.data = header_words[127:64];
@@ -94,7 +100,7 @@ module link_transmit (
     end
   end
 
-  assign hq_rd_ready = buffer_ready & ~flush & (state == HEADER_SECOND);
+  assign hq_rd_ready = header_taken & ~flush;
   assign pf_rd_ready = buffer_ready & ~flush & (state == PAYLOAD) & pf_rd_valid;
 
   always_ff @(posedge clk_link or negedge rst_link_n) begin
@@ -118,10 +124,10 @@ module link_transmit (
   end
 
   // SKID BUFFER AND PORT REGISTER
-  // ltx_ready drives nothing but these two entries. When the crossing is
-  // emptied, a waiting word is dropped and the closing word follows the one on
+  // ltx_ready drives these two entries and, through one gate, the header
+  // release flag below. When the crossing is emptied, a waiting word is dropped and the closing word follows the one on
   // the port, if that one leaves a packet open.
-  localparam beat_t CLOSING = '{aborted: 1'b1, first: 1'b0, last: 1'b1, be: 8'h00, data: 64'h0};
+  localparam beat_t CLOSING = '{aborted: 1'b1, header_end: 1'b0, first: 1'b0, last: 1'b1, be: 8'h00, data: 64'h0};
 
   beat_t skid;
   logic  skid_valid;
@@ -163,6 +169,24 @@ module link_transmit (
       skid <= CLOSING;
     end else if (!port_free && push) begin
       skid <= push_beat;
+    end
+  end
+
+  // HEADER QUEUE RELEASE
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      header_open  <= 1'b0;
+      header_taken <= 1'b0;
+    end else if (flush) begin
+      header_open  <= 1'b0;
+      header_taken <= 1'b0;
+    end else begin
+      header_taken <= ltx_valid & ltx_ready & port.header_end;
+      if (push && state == IDLE) begin
+        header_open <= 1'b1;
+      end else if (header_taken) begin
+        header_open <= 1'b0;
+      end
     end
   end
 

@@ -12,12 +12,17 @@ module payload_builder #(
   input  logic [1:0]                   line_start_bank,
   input  logic                         line_start_sof,
   input  logic                         line_start_eof,
+  input  logic                         line_start_close,
   input  logic                         line_done_valid,
   input  logic [1:0]                   line_done_stream,
   input  logic [1:0]                   line_done_bank,
   input  logic                         line_drop_valid,
   input  logic [1:0]                   line_drop_stream,
   input  logic                         line_drop_sof,
+  input  logic                         line_drop_error,
+  input  logic                         close_request_valid,
+  input  logic [1:0]                   close_request_stream,
+  input  logic                         close_request_sof,
 
   // BANK RELEASE
   input  logic                         bank_release_valid,
@@ -26,9 +31,6 @@ module payload_builder #(
   // TIMESTAMP PACKETS
   input  logic                         itp_valid,
   input  logic [26:0]                  itp_timestamp,
-
-  // CONFIGURATION
-  input  logic [NUM_STREAMS-1:0]       cfg_stream_enable,
 
   // HEADERS
   output logic [3:0][95:0]             bank_header,
@@ -60,17 +62,16 @@ module payload_builder #(
   end
 
   // FRAME STATE
-  // The line writer counts the lines of each frame and marks the line that
-  // completes it, so a frame counts as complete once that line has started.
-  // A line discarded at the start of a frame still starts the frame.
+  // A line discarded at the start of a frame still starts the frame. The error
+  // bit belongs to the current frame, so a start of frame clears it.
   logic [NUM_STREAMS-1:0]       frame_id;
   logic [NUM_STREAMS-1:0]       frame_error;
-  logic [NUM_STREAMS-1:0]       frame_complete;
   logic [NUM_STREAMS-1:0][31:0] presentation_time;
   logic [NUM_STREAMS-1:0]       start_here;
   logic [NUM_STREAMS-1:0]       done_here;
   logic [NUM_STREAMS-1:0]       drop_here;
   logic [NUM_STREAMS-1:0]       frame_starts;
+  logic [NUM_STREAMS-1:0]       marked;
 
   always_comb begin
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
@@ -78,33 +79,24 @@ module payload_builder #(
       done_here[stream]    = line_done_valid && line_done_stream == 2'(stream);
       drop_here[stream]    = line_drop_valid && line_drop_stream == 2'(stream);
       frame_starts[stream] = (start_here[stream] && line_start_sof) || (drop_here[stream] && line_drop_sof);
+      marked[stream]       = drop_here[stream] && line_drop_error;
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      frame_id       <= '0;
-      frame_error    <= '0;
-      frame_complete <= '1;
+      frame_id    <= '0;
+      frame_error <= '0;
     end else begin
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
         if (frame_starts[stream]) begin
           frame_id[stream] <= ~frame_id[stream];
         end
 
-        if (!cfg_stream_enable[stream]) begin
-          frame_complete[stream] <= 1'b1;
-        end else if (start_here[stream]) begin
-          frame_complete[stream] <= line_start_eof;
-        end else if (frame_starts[stream]) begin
-          frame_complete[stream] <= 1'b0;
-        end
-
-        // A discard, or a frame that starts before the last one is complete,
-        // marks the next payload of the stream
-        if (drop_here[stream] || (frame_starts[stream] && !frame_complete[stream])) begin
+        // A header-only payload may belong to the frame before, so it leaves the bit alone
+        if (marked[stream]) begin
           frame_error[stream] <= 1'b1;
-        end else if (done_here[stream]) begin
+        end else if (frame_starts[stream] || (done_here[stream] && !line_start_close)) begin
           frame_error[stream] <= 1'b0;
         end
       end
@@ -129,6 +121,39 @@ module payload_builder #(
     assign presentation_time[stream] = latched;
   end
 
+  // FRAME TO CLOSE
+  // The frame ID and presentation time of a frame that is closed by a header-only payload are
+  // kept from the request, because a later frame can start before the payload gets its bank.
+  logic [NUM_STREAMS-1:0]       closing_frame_id;
+  logic [NUM_STREAMS-1:0][31:0] closing_time;
+
+  for (genvar stream = 0; stream < NUM_STREAMS; stream++) begin : g_close
+    logic        request_here;
+    logic        close_clk;
+    logic        frame_id_kept;
+    logic [31:0] time_kept;
+
+    assign request_here = close_request_valid && close_request_stream == 2'(stream);
+
+    clock_gate u_close_gate (
+      .clk         (clk_core),
+      .enable      (request_here),
+      .test_enable (scan_en),
+      .gated_clk   (close_clk)
+    );
+
+    always_ff @(posedge close_clk) begin
+      frame_id_kept <= frame_id[stream] ^ close_request_sof;
+      time_kept     <= close_request_sof ? source_clock : presentation_time[stream];
+    end
+
+    // The request and the grant can fall in one cycle
+    assign closing_frame_id[stream] = request_here ? frame_id[stream] ^ close_request_sof : frame_id_kept;
+    assign closing_time[stream]     = !request_here     ? time_kept
+                                    : close_request_sof ? source_clock
+                                    :                     presentation_time[stream];
+  end
+
   // HEADER TABLE
   logic [3:0]       entry_frame_id;
   logic [3:0]       entry_end_of_frame;
@@ -146,11 +171,17 @@ module payload_builder #(
     done_error              = 1'b0;
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       if (line_start_stream == 2'(stream)) begin
-        start_frame_id          = frame_id[stream] ^ line_start_sof;
-        start_presentation_time = line_start_sof ? source_clock : presentation_time[stream];
+        if (line_start_close) begin
+          start_frame_id          = closing_frame_id[stream];
+          start_presentation_time = closing_time[stream];
+        end else begin
+          start_frame_id          = frame_id[stream] ^ line_start_sof;
+          start_presentation_time = line_start_sof ? source_clock : presentation_time[stream];
+        end
       end
+      // A one-beat line that starts a frame is done in its first cycle, before the bit is cleared
       if (line_done_stream == 2'(stream)) begin
-        done_error = frame_error[stream];
+        done_error = line_start_close || (frame_error[stream] && !frame_starts[stream]);
       end
     end
   end

@@ -26,7 +26,7 @@ module read_controller (
   output logic        slot_valid,
   output logic        slot_read,
   output logic        slot_first,
-  output logic [7:0]  slot_header_lanes,  // one copy per byte lane
+  output logic        slot_header,
   output logic        slot_header_upper,
   output logic [1:0]  slot_bank,
   output logic        slot_emit,
@@ -260,8 +260,10 @@ module read_controller (
   // A slot enters at the position of its bank latency and leaves at position 0
   // in the cycle its word is on rd_data. A flush drops the slots but keeps the
   // read marks, because those words still arrive.
-  logic       line_valid [MAX_LATENCY + 1];
-  logic       line_read  [MAX_LATENCY + 1];
+  // The two bit arrays are packed because the sign-off comparison with the netlist did
+  // not pair the stages of unpacked one-bit arrays by their index.
+  logic [MAX_LATENCY:0] line_valid;
+  logic [MAX_LATENCY:0] line_read;
   slot_info_t line_info  [MAX_LATENCY + 1];
   logic       line_enter [MAX_LATENCY + 1];
 
@@ -302,12 +304,12 @@ module read_controller (
     end
   end
 
-  // The header select fans out across all 64 lanes, so it gets one register per lane
+  // The header select is registered a cycle ahead of its slot
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      slot_header_lanes <= '0;
+      slot_header <= 1'b0;
     end else begin
-      slot_header_lanes <= {8{line_valid[1] & line_info[1].header & ~flush}};
+      slot_header <= line_valid[1] & line_info[1].header & ~flush;
     end
   end
 

@@ -10,6 +10,7 @@ module tx_packetizer #(
   input  logic                        launch_valid,
   output logic                        launch_ready,
   output logic [NUM_STREAMS-1:0]      launch_ready_stream,
+  output logic [NUM_STREAMS-1:0]      erdy_lost,
   input  logic [1:0]                  launch_kind,
   input  logic [1:0]                  launch_stream,
   input  logic [4:0]                  launch_seq,
@@ -208,9 +209,12 @@ module tx_packetizer #(
   // address. The last hq_wr_level entries before the write address are the ones
   // the link side has not yet taken, as the core side sees it.
   logic [3:0][1:0]        shadow_stream;
+  logic [3:0]             shadow_erdy;
   logic [1:0]             shadow_write;
   logic [NUM_STREAMS-1:0] header_held;
   logic [NUM_STREAMS-1:0] header_waiting;
+  logic [NUM_STREAMS-1:0] erdy_held;
+  logic [NUM_STREAMS-1:0] erdy_waiting;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -225,6 +229,7 @@ module tx_packetizer #(
   always_ff @(posedge clk_core) begin
     if (hq_wr_valid && hq_wr_ready) begin
       shadow_stream[shadow_write] <= entry_stream;
+      shadow_erdy[shadow_write]   <= queue_entry.fields.kind == KIND_ERDY;
     end
   end
 
@@ -234,15 +239,38 @@ module tx_packetizer #(
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       header_held[stream] = (header_valid && header_stream == 2'(stream))
                          || (crc_valid && entry_stream == 2'(stream));
+      erdy_held[stream]   = (header_valid && header_stream == 2'(stream) && header_fields.kind == KIND_ERDY)
+                         || (crc_valid && entry_stream == 2'(stream) && queue_entry.fields.kind == KIND_ERDY);
       for (int age = 0; age < 4; age++) begin
         index = shadow_write - 2'd1 - 2'(age);
         if (3'(age) < hq_wr_level && shadow_stream[index] == 2'(stream)) begin
           header_held[stream] = 1'b1;
+          erdy_held[stream]   = erdy_held[stream] | shadow_erdy[index];
         end
       end
       header_waiting[stream] = header_held[stream] || (launch_fire && launch_stream == 2'(stream));
+      erdy_waiting[stream]   = erdy_held[stream]
+                            || (launch_fire && launch_stream == 2'(stream) && launch_kind == KIND_ERDY);
     end
   end
+
+  // ERDY LOST TO A LINK RESET
+  // The core domain sees a link reset as the header queue held empty, with its level already
+  // cleared. The ERDYs still waiting are therefore taken from the cycle before, and reported
+  // once, in the first cycle of the flush.
+  logic [NUM_STREAMS-1:0] erdy_queued;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      erdy_queued <= '0;
+    end else if (flush) begin
+      erdy_queued <= '0;
+    end else begin
+      erdy_queued <= erdy_waiting;
+    end
+  end
+
+  assign erdy_lost = flush ? erdy_queued : '0;
 
   // The bits are registered from this cycle's state, so they miss a launch that
   // fires in the next cycle. The scheduler leaves out the stream of its own
@@ -263,7 +291,7 @@ module tx_packetizer #(
   logic       slot_valid;
   logic       slot_read;
   logic       slot_first;
-  logic [7:0] slot_header_lanes;
+  logic       slot_header;
   logic       slot_header_upper;
   logic [1:0] slot_bank;
   logic       slot_emit;
@@ -295,7 +323,7 @@ module tx_packetizer #(
     .slot_valid,
     .slot_read,
     .slot_first,
-    .slot_header_lanes,
+    .slot_header,
     .slot_header_upper,
     .slot_bank,
     .slot_emit,
@@ -337,7 +365,7 @@ module tx_packetizer #(
   logic        capture_crc_first;
   logic [1:0]  capture_place;
   logic        capture_last;
-  logic [7:0][2:0] capture_pad;       // one copy per byte lane
+  logic [2:0]  capture_pad;
   logic [2:0]  capture_tail;
 
   assign class_header = bank_header[slot_bank];
@@ -351,16 +379,14 @@ module tx_packetizer #(
   );
 
   always_ff @(posedge capture_clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      capture_word[8*lane +: 8] <= slot_header_lanes[lane] ? header_word[8*lane +: 8] : rd_data[8*lane +: 8];
-    end
+    capture_word      <= slot_header ? header_word : rd_data;
     capture_first     <= slot_first;
     capture_emit      <= slot_emit;
     capture_crc       <= slot_crc;
     capture_crc_first <= slot_crc_first;
     capture_place     <= slot_place;
     capture_last      <= slot_last;
-    capture_pad       <= {8{slot_pad}};
+    capture_pad       <= slot_pad;
     capture_tail      <= slot_tail;
   end
 
@@ -372,10 +398,10 @@ module tx_packetizer #(
   logic        realign_clk;
   logic        realign_valid;
   logic [63:0] previous_word;
-  logic [63:0] older_word;
+  logic [23:0] older_word;          // bytes 5 to 7, the lowest the CRC view reaches
   logic [63:0] realign_word;
   logic [63:0] realign_crc_word;
-  logic [191:0] window;
+  logic [151:0] window;
   logic        realign_crc;
   logic        realign_crc_first;
   logic [2:0]  realign_pad;
@@ -395,18 +421,18 @@ module tx_packetizer #(
   always_ff @(posedge realign_clk) begin
     if (capture_first) begin
       previous_word <= {capture_word[63:32], 32'h0};
-      older_word    <= 64'h0;
+      older_word    <= 24'h0;
     end else begin
       previous_word <= capture_word;
-      older_word    <= previous_word;
+      older_word    <= previous_word[63:40];
     end
     realign_word <= {capture_word[31:0], previous_word[63:32]};
     for (int lane = 0; lane < 8; lane++) begin
-      realign_crc_word[8*lane +: 8] <= window[8*(lane + 12 - int'(capture_pad[lane])) +: 8];
+      realign_crc_word[8*lane +: 8] <= window[8*(lane + 7 - int'(capture_pad)) +: 8];
     end
     realign_crc       <= capture_crc;
     realign_crc_first <= capture_crc_first;
-    realign_pad       <= capture_pad[0];
+    realign_pad       <= capture_pad;
     realign_place     <= capture_place;
     realign_last      <= capture_last;
     realign_tail      <= capture_tail;

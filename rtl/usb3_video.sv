@@ -102,6 +102,7 @@ module usb3_video
   logic [1:0]  line_start_bank;
   logic        line_start_sof;
   logic        line_start_eof;
+  logic        line_start_close;
   logic        line_done_valid;
   logic [1:0]  line_done_stream;
   logic [1:0]  line_done_bank;
@@ -109,6 +110,10 @@ module usb3_video
   logic        line_drop_valid;
   logic [1:0]  line_drop_stream;
   logic        line_drop_sof;
+  logic        line_drop_error;
+  logic        close_request_valid;
+  logic [1:0]  close_request_stream;
+  logic        close_request_sof;
 
   // BANK ARRAY EAST BOUNDARY
   logic                 rd_req_valid;
@@ -123,7 +128,7 @@ module usb3_video
   // LINE WRITER AND BANK COLUMNS
   // Index b of each bus is the input of column b. The write and read buses run east from
   // index 0 and the request bus runs west from index NUM_BANKS.
-  localparam int EVENT_BITS = 29;
+  localparam int EVENT_BITS = 35;
 
   logic [NUM_BANKS:0]                 write_valid_bus;
   logic [NUM_BANKS:0][1:0]            write_bank_bus;
@@ -164,18 +169,23 @@ module usb3_video
     .write_address      (write_address_bus[0]),
     .write_data         (write_data_bus[0]),
     .write_mask         (write_mask_bus[0]),
-    .line_start_valid   (write_events_bus[0][28]),
-    .line_start_stream  (write_events_bus[0][27:26]),
-    .line_start_bank    (write_events_bus[0][25:24]),
-    .line_start_sof     (write_events_bus[0][23]),
-    .line_start_eof     (write_events_bus[0][22]),
-    .line_done_valid    (write_events_bus[0][21]),
-    .line_done_stream   (write_events_bus[0][20:19]),
-    .line_done_bank     (write_events_bus[0][18:17]),
-    .line_done_bytes    (write_events_bus[0][16:4]),
-    .line_drop_valid    (write_events_bus[0][3]),
-    .line_drop_stream   (write_events_bus[0][2:1]),
-    .line_drop_sof      (write_events_bus[0][0]),
+    .line_start_valid     (write_events_bus[0][34]),
+    .line_start_stream    (write_events_bus[0][33:32]),
+    .line_start_bank      (write_events_bus[0][31:30]),
+    .line_start_sof       (write_events_bus[0][29]),
+    .line_start_eof       (write_events_bus[0][28]),
+    .line_start_close     (write_events_bus[0][27]),
+    .line_done_valid      (write_events_bus[0][26]),
+    .line_done_stream     (write_events_bus[0][25:24]),
+    .line_done_bank       (write_events_bus[0][23:22]),
+    .line_done_bytes      (write_events_bus[0][21:9]),
+    .line_drop_valid      (write_events_bus[0][8]),
+    .line_drop_stream     (write_events_bus[0][7:6]),
+    .line_drop_sof        (write_events_bus[0][5]),
+    .line_drop_error      (write_events_bus[0][4]),
+    .close_request_valid  (write_events_bus[0][3]),
+    .close_request_stream (write_events_bus[0][2:1]),
+    .close_request_sof    (write_events_bus[0][0]),
     .stat_banks_held    (stat_banks_held)
   );
 
@@ -335,9 +345,10 @@ module usb3_video
   assign rd_data_valid                      = read_valid_bus[NUM_BANKS];
   assign rd_data                            = read_data_bus[NUM_BANKS];
 
-  assign {line_start_valid, line_start_stream, line_start_bank, line_start_sof, line_start_eof,
+  assign {line_start_valid, line_start_stream, line_start_bank, line_start_sof, line_start_eof, line_start_close,
           line_done_valid, line_done_stream, line_done_bank, line_done_bytes,
-          line_drop_valid, line_drop_stream, line_drop_sof} = write_events_bus[NUM_BANKS];
+          line_drop_valid, line_drop_stream, line_drop_sof, line_drop_error,
+          close_request_valid, close_request_stream, close_request_sof} = write_events_bus[NUM_BANKS];
 
   // RECEIVE PATH
   logic        rx_wr_valid;
@@ -427,6 +438,7 @@ module usb3_video
   logic [2:0]  launch_packet;
   logic [10:0] launch_bytes;
   logic        launch_eob;
+  logic [NUM_STREAMS-1:0] erdy_lost;
   logic        ack_drop_valid;
   logic [1:0]  ack_drop_stream;
 
@@ -448,6 +460,7 @@ module usb3_video
     .launch_valid       (launch_valid),
     .launch_ready       (launch_ready),
     .launch_ready_stream (launch_ready_stream),
+    .erdy_lost          (erdy_lost),
     .launch_kind        (launch_kind),
     .launch_stream      (launch_stream),
     .launch_seq         (launch_seq),
@@ -483,17 +496,21 @@ module usb3_video
     .line_start_bank   (line_start_bank),
     .line_start_sof    (line_start_sof),
     .line_start_eof    (line_start_eof),
+    .line_start_close  (line_start_close),
     .line_done_valid   (line_done_valid),
     .line_done_stream  (line_done_stream),
     .line_done_bank    (line_done_bank),
     .line_drop_valid   (line_drop_valid),
     .line_drop_stream  (line_drop_stream),
     .line_drop_sof     (line_drop_sof),
+    .line_drop_error   (line_drop_error),
+    .close_request_valid  (close_request_valid),
+    .close_request_stream (close_request_stream),
+    .close_request_sof    (close_request_sof),
     .bank_release_valid (bank_release_valid),
     .bank_release_bank (bank_release_bank),
     .itp_valid         (itp_valid),
     .itp_timestamp     (itp_timestamp),
-    .cfg_stream_enable (cfg_stream_enable[NUM_STREAMS-1:0]),
     .bank_header       (bank_header),
     .stat_frame_id     (stat_frame_id[NUM_STREAMS-1:0]),
     .stat_frame_done   (frame_done_valid)
@@ -530,6 +547,7 @@ module usb3_video
     .launch_valid       (launch_valid),
     .launch_ready       (launch_ready),
     .launch_ready_stream (launch_ready_stream),
+    .erdy_lost          (erdy_lost),
     .launch_kind        (launch_kind),
     .launch_stream      (launch_stream),
     .launch_seq         (launch_seq),
