@@ -13,7 +13,7 @@ package usb3_video_ref_pkg;
   localparam int BFH_ERR = 6;
   localparam int BFH_EOH = 7;
 
-  typedef enum int {ENTRY_LINE, ENTRY_DISCARD, ENTRY_ERROR, ENTRY_FREED} entry_kind_e;
+  typedef enum int {ENTRY_LINE, ENTRY_DISCARD, ENTRY_CLOSE, ENTRY_FREED} entry_kind_e;
 
   class usb3_video_ref_entry;
     entry_kind_e kind;
@@ -21,6 +21,8 @@ package usb3_video_ref_pkg;
     bit          first_of_frame;
     bit          frame_id;
     bit          end_of_frame;
+    int          frame_number;                // frames started on the stream, for ERR
+    bit          optional;                    // a header-only payload that a disable may have cancelled
     longint      frame_start;                 // core cycle of the frame's first beat
     longint      line_start;                  // core cycle of the line's first beat
     bit          frame_exact;                 // the frame's first line never waited for a bank
@@ -58,12 +60,14 @@ package usb3_video_ref_pkg;
 
     // FRAME STATE
     bit     frame_id[MAX_STREAMS];
+    int     frame_number[MAX_STREAMS];
     int     frame_count[MAX_STREAMS];
     bit     frame_done[MAX_STREAMS];          // counts as having reached S_FRAME lines
     longint frame_start[MAX_STREAMS];
     bit     frame_exact[MAX_STREAMS];
     bit     first_pending[MAX_STREAMS];
     bit     error_pending[MAX_STREAMS];
+    int     error_frame[MAX_STREAMS];         // frame of the discard behind error_pending
     bit     error_unknown[MAX_STREAMS];
 
     // COUNTS
@@ -73,6 +77,7 @@ package usb3_video_ref_pkg;
     int out_of_range_lines;
     int disabled_lines;
     int delivered[MAX_STREAMS];
+    int header_only_payloads[MAX_STREAMS];
 
     usb3_video_ref_queue queue[MAX_STREAMS];
 
@@ -88,6 +93,7 @@ package usb3_video_ref_pkg;
         bank_discards[s] = 0;
         lost_lines[s] = 0;
         delivered[s] = 0;
+        header_only_payloads[s] = 0;
       end
       out_of_range_lines = 0;
       disabled_lines = 0;
@@ -106,18 +112,21 @@ package usb3_video_ref_pkg;
         payload_bytes[s] = HEADER_BYTES + 4096;
         frame_lines[s] = 0;
         frame_id[s] = 0;
+        frame_number[s] = 0;
         frame_count[s] = 0;
         frame_done[s] = 1;
         frame_start[s] = 0;
         frame_exact[s] = 0;
         first_pending[s] = 0;
         error_pending[s] = 0;
+        error_frame[s] = 0;
         error_unknown[s] = 0;
       end
     endfunction
 
-    // Disabling a stream frees its banks without a count. A packet already launched still arrives, so
-    // its line stays in the queue as one that may or may not be delivered.
+    // Disabling a stream frees its banks without a count and cancels a header-only payload that waits for a
+    // bank. A packet already launched still arrives, so each such entry stays as one that may or may not be
+    // delivered.
     function void disable_stream(int stream);
       usb3_video_ref_queue lines;
       lines = queue[stream];
@@ -126,6 +135,8 @@ package usb3_video_ref_pkg;
         if (lines.items[i].kind == ENTRY_LINE) begin
           lines.items[i].kind = ENTRY_FREED;
           lost_lines[stream]++;
+        end else if (lines.items[i].kind == ENTRY_CLOSE) begin
+          lines.items[i].optional = 1;
         end
       error_unknown[stream] = 1;
     endfunction
@@ -148,6 +159,20 @@ package usb3_video_ref_pkg;
       return lines;
     endfunction
 
+    // FIRST BEAT TAKEN FROM THE PIXEL BUS
+    // A start of frame closes a frame that ended early as soon as its first beat is taken, so the header-only
+    // payload can reach the host before the new line is complete.
+    function void begin_line(int destination, bit start_of_frame);
+      int s;
+      s = destination;
+      if (!start_of_frame || s >= num_streams || !stream_enable[s])
+        return;
+      if (!frame_done[s] && frame_count[s] < frame_lines[s]) begin
+        push_marker(s, ENTRY_CLOSE, -1);
+        frame_count[s] = frame_lines[s];
+      end
+    endfunction
+
     // LINE TAKEN FROM THE PIXEL BUS
     function void take_line(int destination, bit start_of_frame, bytes_t data, int serial, longint line_start,
                             bit waited);
@@ -167,9 +192,8 @@ package usb3_video_ref_pkg;
 
       // Start of frame
       if (start_of_frame) begin
-        if (!frame_done[s] && frame_count[s] < frame_lines[s])
-          push_marker(s, ENTRY_ERROR, serial);
         frame_id[s] = !frame_id[s];
+        frame_number[s]++;
         frame_count[s] = 0;
         frame_done[s] = 0;
         frame_start[s] = line_start;
@@ -177,18 +201,17 @@ package usb3_video_ref_pkg;
         first_pending[s] = 1;
       end
 
-      // Long frame, or no start of frame yet
+      // Long frame, or no start of frame yet: counted, no ERR
       if (frame_done[s] || frame_count[s] >= frame_lines[s]) begin
         rule_discards[s]++;
-        push_marker(s, ENTRY_DISCARD, serial);
         return;
       end
       frame_count[s]++;
 
-      // Length other than the programmed one
+      // Length other than the programmed one. The frame's last line is replaced by a header-only payload.
       if (data.size() != payload_bytes[s] - HEADER_BYTES) begin
         rule_discards[s]++;
-        push_marker(s, ENTRY_DISCARD, serial);
+        push_marker(s, frame_count[s] == frame_lines[s] ? ENTRY_CLOSE : ENTRY_DISCARD, serial);
         return;
       end
 
@@ -198,6 +221,7 @@ package usb3_video_ref_pkg;
       entry.first_of_frame = first_pending[s];
       entry.frame_id = frame_id[s];
       entry.end_of_frame = frame_count[s] == frame_lines[s];
+      entry.frame_number = frame_number[s];
       entry.frame_start = frame_start[s];
       entry.line_start = line_start;
       entry.frame_exact = frame_exact[s];
@@ -214,13 +238,30 @@ package usb3_video_ref_pkg;
       entry = new();
       entry.kind = kind;
       entry.serial = serial;
+      entry.frame_id = frame_id[stream];
+      entry.frame_number = frame_number[stream];
+      entry.end_of_frame = kind == ENTRY_CLOSE;
+      entry.frame_start = frame_start[stream];
+      entry.frame_exact = frame_exact[stream];
       held = queue[stream];
       held.items.push_back(entry);
     endfunction
 
     // TRANSFER SEEN BY THE HOST
-    // Lines ahead of the delivered one were discarded for want of a bank, which only the tests
-    // that starve a stream allow.
+    // Lines ahead of the delivered one were discarded for want of a bank, which only the tests that starve
+    // a stream allow. A discard marks its own frame, so ERR goes only to a payload of that frame.
+    function void note_error(int stream, int frame);
+      error_pending[stream] = 1;
+      error_frame[stream] = frame;
+    endfunction
+
+    function bit take_error(int stream, int frame);
+      bit error_bit;
+      error_bit = error_pending[stream] && error_frame[stream] == frame;
+      error_pending[stream] = 0;
+      return error_bit;
+    endfunction
+
     function bit deliver(int stream, int serial, bit allow_bank_discard, output usb3_video_ref_payload expected,
                          output string reason);
       usb3_video_ref_entry entry;
@@ -243,21 +284,34 @@ package usb3_video_ref_pkg;
         entry = held.items.pop_front();
         if ((entry.kind == ENTRY_LINE || entry.kind == ENTRY_FREED) && entry.serial == serial)
           break;
-        if (entry.kind == ENTRY_FREED)
-          continue;
-        if (entry.kind == ENTRY_LINE) begin
-          if (!allow_bank_discard) begin
-            reason = $sformatf("stream %0d skipped line %0d and delivered line %0d", stream, entry.serial, serial);
-            return 0;
+        case (entry.kind)
+          ENTRY_FREED: ;
+          ENTRY_DISCARD: note_error(stream, entry.frame_number);
+          ENTRY_CLOSE: begin
+            if (!entry.optional) begin
+              reason = $sformatf("stream %0d delivered line %0d, and no header-only payload closed frame %0d (FID %0d)",
+                                 stream, serial, entry.frame_number, entry.frame_id);
+              return 0;
+            end
           end
-          bank_discards[stream]++;
-        end
-        error_pending[stream] = 1;
+          default: begin
+            if (!allow_bank_discard) begin
+              reason = $sformatf("stream %0d skipped line %0d and delivered line %0d", stream, entry.serial, serial);
+              return 0;
+            end
+            if (entry.end_of_frame) begin
+              reason = $sformatf("stream %0d delivered line %0d, and no header-only payload closed frame %0d (FID %0d) %s",
+                                 stream, serial, entry.frame_number, entry.frame_id,
+                                 $sformatf("after its last line %0d was discarded", entry.serial));
+              return 0;
+            end
+            bank_discards[stream]++;
+            note_error(stream, entry.frame_number);
+          end
+        endcase
       end
 
-      error_bit = error_pending[stream];
-      error_pending[stream] = 0;
-
+      error_bit = take_error(stream, entry.frame_number);
       expected = new();
       expected.stream = stream;
       expected.serial = serial;
@@ -280,9 +334,69 @@ package usb3_video_ref_pkg;
       return 1;
     endfunction
 
-    // Lines still owed to the host
+    // A header-only payload closes the oldest frame that lost its last line or ended early, and always
+    // carries EOF and ERR.
+    function bit deliver_header_only(int stream, bit allow_bank_discard, output usb3_video_ref_payload expected,
+                                     output string reason);
+      usb3_video_ref_entry entry;
+      usb3_video_ref_queue held;
+
+      expected = null;
+      held = queue[stream];
+      while (1) begin
+        if (held.items.size() == 0) begin
+          reason = $sformatf("stream %0d delivered a header-only payload, and no frame waits to be closed", stream);
+          return 0;
+        end
+        entry = held.items.pop_front();
+        if (entry.kind == ENTRY_CLOSE)
+          break;
+        if (entry.kind == ENTRY_DISCARD)
+          note_error(stream, entry.frame_number);
+        if (entry.kind == ENTRY_LINE) begin
+          if (!allow_bank_discard) begin
+            reason = $sformatf("stream %0d delivered a header-only payload where line %0d was due", stream,
+                               entry.serial);
+            return 0;
+          end
+          bank_discards[stream]++;
+          if (entry.end_of_frame)
+            break;
+          note_error(stream, entry.frame_number);
+        end
+      end
+
+      error_pending[stream] = 0;
+      error_unknown[stream] = 0;
+      expected = new();
+      expected.stream = stream;
+      expected.serial = -1;
+      expected.check_error_bit = 1;
+      expected.first_of_frame = 0;
+      expected.frame_start = entry.frame_start;
+      expected.line_start = -1;
+      expected.frame_exact = entry.frame_exact;
+      expected.line_exact = 0;
+      expected.bytes.push_back(8'(HEADER_BYTES));
+      expected.bytes.push_back(8'((entry.frame_id << BFH_FID) | (1 << BFH_EOF) | (1 << BFH_PTS) | (1 << BFH_SCR) |
+                                  (1 << BFH_ERR) | (1 << BFH_EOH)));
+      for (int i = 2; i < HEADER_BYTES; i++)
+        expected.bytes.push_back(8'h00);
+      header_only_payloads[stream]++;
+      reason = "";
+      return 1;
+    endfunction
+
+    // Lines and header-only payloads still owed to the host
     function int outstanding(int stream);
-      return count_lines(stream);
+      usb3_video_ref_queue held;
+      int closes;
+      held = queue[stream];
+      closes = 0;
+      for (int i = 0; i < held.items.size(); i++)
+        if (held.items[i].kind == ENTRY_CLOSE && !held.items[i].optional)
+          closes++;
+      return count_lines(stream) + closes;
     endfunction
 
     // Transfer framing: packets of a payload of the given length
