@@ -23,6 +23,8 @@ sdc = ["constraints/shift.sdc"]
 
 # MEMORIES
 # The run-time LEF adds antenna gate area to the input pins, which the kit's view lacks.
+# The address and mask pins are held to the view's own 0.04 ns. Each has a
+# clkinv_16 of its own beside it, behind a clkinv_16 pre-driver and a buf_12.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -34,14 +36,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
-
-# The macro's view limits its address and mask pins to 0.04 ns, below what any
-# cell of the kit gives through the pin's own load. Each pin has a strong driver
-# placed within about 20 um; the measured transitions are listed in the run
-# records, and these pins are held to the SDC's limit.
-[[timing.macro_pin]]
-name = ["u_bank*.u_sram_*.u_macro/addr0*", "u_bank*.u_sram_*.u_macro/wmask0*"]
-reason = "the SRAM view's 0.04 ns input transition limit is below what a kit cell can drive into the pin; held to the SDC's max transition"
 
 # CROSSINGS
 [[crossing]]
@@ -80,11 +74,17 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "lrx_be[0]", "lrx_be[1]", "lrx_be[2]", "lrx_be[3]", "lrx_be[4]", "lrx_be[5]", "lrx_be[6]", "lrx_be[7]"]
 reason = "NONSEQ and SEQ differ only in ahb_htrans[0]; no register has a field above bit 16; the receive side checks packets by their CRC-16 and ignores lrx_be"
 
-# EQUIVALENCE
-# Synthesis merges the packetizer's per-lane copies of the capture selects and drops the
-# realigner's unused upper bits, which the register-by-register comparison with the RTL
-# cannot follow. The equivalence proof of the stitched netlist against the RTL (make equiv)
-# covers them, and the random runs cover what they feed.
-[[retimed]]
-registers = ["u_tx_packetizer.*"]
-reason = "synthesis merges the per-lane copies of the capture selects and drops unused realigner bits; the stitched netlist is proved equal to the RTL by make equiv"
+# HAND-OFF VIEWS
+# The pins of the routed block, read back from its DEF, equal the committed table, and the
+# committed abstract and timing views equal those written from the final layout.
+[[rebuilt]]
+committed = "handoff/usb3_video.pins.csv"
+built = "build/handoff/usb3_video.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/usb3_video.lef"
+built = "build/handoff/usb3_video.lef"
+
+[[rebuilt]]
+committed = "handoff/usb3_video.*.lib"
+built = "build/handoff/usb3_video.*.lib"
