@@ -103,7 +103,7 @@ $(STITCH_DB): flow/scan_stitch.tcl flow/load.tcl $(GPL_DB)
 $(PLACE_DB): flow/detail_place.tcl flow/load.tcl $(STITCH_DB)
 	$(call layout_stage,place,$(STITCH_DB))
 
-$(CTS_DB): flow/clock_tree.tcl flow/load.tcl $(PLACE_DB)
+$(CTS_DB): flow/clock_tree.tcl flow/clock_gates.tcl flow/clock_trunk.tcl flow/load.tcl $(PLACE_DB)
 	$(call layout_stage,cts,$(PLACE_DB))
 
 $(GRT_DB): flow/global_route.tcl flow/load.tcl $(CTS_DB)

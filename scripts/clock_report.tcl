@@ -46,12 +46,25 @@ foreach clock {clk_core clk_link clk_fabric} {
         lappend arrivals [list $arrival [get_full_name $pin]]
         set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
     }
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)" *] -filter "name == clk0"] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || ![string is double $arrival] || $arrival < -1e20 || $arrival > 1e20} continue
-        if {[lsearch -exact -index 1 $arrivals [get_full_name $pin]] < 0 && $clock eq "clk_core"} {
-            lappend arrivals [list $arrival [get_full_name $pin]]
-            set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+
+    # The SRAM clock pins belong to the core clock, and each must have an arrival.
+    if {$clock eq "clk_core"} {
+        set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(SRAM)" *] -filter "name == clk0"]
+        if {![llength $sram_pins]} {
+            puts "FAIL $clock: no SRAM clock pin found"
+            incr failures
+        }
+        foreach pin $sram_pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || ![string is double $arrival] || $arrival < -1e20 || $arrival > 1e20} {
+                puts "FAIL $clock: [get_full_name $pin] has no arrival"
+                incr failures
+                continue
+            }
+            if {[lsearch -exact -index 1 $arrivals [get_full_name $pin]] < 0} {
+                lappend arrivals [list $arrival [get_full_name $pin]]
+                set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+            }
         }
     }
     if {![llength $arrivals]} {
@@ -72,12 +85,12 @@ foreach clock {clk_core clk_link clk_fabric} {
             if {[string match *clk0 [lindex $item 1]] == ($kind eq "sram")} { lindex $item 0 } else continue
         }]
         if {[llength $values]} {
-            lappend ranges [format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+            lappend ranges [format "%.3f to %.3f (%d)" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
         } else {
             lappend ranges none
         }
     }
-    lappend table [format "%-10s %6d %9.3f %9.3f %9.3f %7.3f %9.3f   %-16s %s" $clock [llength $arrivals] \
+    lappend table [format "%-10s %6d %9.3f %9.3f %9.3f %7.3f %9.3f   %-23s %s" $clock [llength $arrivals] \
         $earliest $mean $latest $skew $worst_slew {*}$ranges]
 
     if {$latest > $max_insertion} {
@@ -91,7 +104,7 @@ foreach clock {clk_core clk_link clk_fabric} {
 }
 
 # REPORT
-puts [format "%-10s %6s %9s %9s %9s %7s %9s   %-16s %s" clock sinks earliest mean latest skew "max slew" registers "SRAM clk0"]
+puts [format "%-10s %6s %9s %9s %9s %7s %9s   %-23s %s" clock sinks earliest mean latest skew "max slew" registers "SRAM clk0"]
 foreach line $table {
     puts $line
 }

@@ -1,0 +1,92 @@
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# REGIONS
+# The west region ends at the gap west of bank 0. Each bank column runs from the gap west of its
+# macros to their east edge, and the east region takes the rest of the core.
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(SRAM)} { lappend macro_boxes [$inst getBBox] }
+}
+set column_starts [lsort -integer -unique [lmap box $macro_boxes { $box xMin }]]
+set column_ends   [lsort -integer -unique [lmap box $macro_boxes { $box xMax }]]
+if {[llength $column_starts] != 4 || [llength $column_ends] != 4} {
+    error "clock_gates: expected four bank columns, found [llength $column_starts]"
+}
+set column_gap [expr {[lindex $column_starts 1] - [lindex $column_ends 0]}]
+set region_names {west bank0 bank1 bank2 bank3 east}
+set region_starts [list [$core xMin]]
+foreach start $column_starts { lappend region_starts [expr {$start - $column_gap}] }
+lappend region_starts [lindex $column_ends end]
+
+proc region_of {x} {
+    for {set index 5} {$index > 0} {incr index -1} {
+        if {$x >= [lindex $::region_starts $index]} break
+    }
+    return [lindex $::region_names $index]
+}
+
+# GATE COPIES
+# The tree builder balances the core tree to its slowest branch, and a gate whose registers lie
+# far apart needs a long branch of its own (one spread over 2.2 mm added 0.9 ns to the whole
+# core). A core clock gate whose registers spread wider than a bank column therefore gets a copy
+# for each further region that holds some of them, with the same enable and test enable, and
+# the gate and each copy stand at the middle of their own registers.
+set column_pitch [expr {[lindex $column_starts 1] - [lindex $column_starts 0]}]
+set gates  0
+set split  0
+set copies 0
+foreach inst [$block getInsts] {
+    if {![string match *lclkp* [[$inst getMaster] getName]]} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [$clock_net getName] ne "clk_core"} continue
+    incr gates
+    set gated_net [[$inst findITerm GCLK] getNet]
+
+    set groups [dict create]
+    set west_x  ""
+    set east_x  ""
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups [region_of $x] $iterm
+        if {$west_x eq "" || $x < $west_x} { set west_x $x }
+        if {$east_x eq "" || $x > $east_x} { set east_x $x }
+    }
+    if {$east_x - $west_x <= $column_pitch} continue
+    incr split
+    set largest ""
+    dict for {region members} $groups {
+        if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} { set largest $region }
+    }
+
+    dict for {region members} $groups {
+        if {$region eq $largest} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated_net getName]_$region"]
+            [$gate findITerm GCLK] connect $net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $members]
+        $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $gate setPlacementStatus PLACED
+    }
+}
+puts "CLOCK $gates core clock gates, $split spread wider than [expr {$column_pitch / $dbu}] um, $copies copies added"

@@ -1,0 +1,132 @@
+set db [ord::get_db]
+
+# TRUNK CELL AND SPACING
+# A clkinv_16 every 670 um of met3 is the fastest repeated wire whose edge stays within 150 ps
+# at the typical corner. A tap takes a clkinv_16 where the trunk is inverted at its place and a
+# clkbuf_16 where it is not, so that every register sees the rising edge.
+set trunk_spacing  670.0
+set trunk_inverter [$db findMaster sky130_fd_sc_hd__clkinv_16]
+set trunk_buffer   [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set sram_buffer    [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+
+proc um {value} { return [expr {$value / double($::dbu)}] }
+
+# CHANNEL AND TAPS
+# Each region's tap stands on the channel's centre line at the mean x of the clock pins that it
+# drives: flops, clock gates and SRAM clock pins.
+set channel_bottom [um [lindex [lsort -integer [lmap box $macro_boxes {
+    expr {[$box yMin] == [$core yMin] ? [$box yMax] : [$core yMin]} }]] end]]
+set channel_top [um [lindex [lsort -integer [lmap box $macro_boxes {
+    expr {[$box yMax] == [$core yMax] ? [$box yMin] : [$core yMax]} }]] 0]]
+set channel_y [expr {($channel_bottom + $channel_top) / 2.0}]
+
+set root_net [$block findNet clk_core]
+foreach region $region_names { dict set sinks $region {} }
+foreach iterm [$root_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sinks [region_of $x] $iterm
+}
+set tap_regions {}
+foreach region $region_names {
+    set members [dict get $sinks $region]
+    if {![llength $members]} continue
+    lappend tap_regions $region
+    set total 0.0
+    foreach iterm $members { set total [expr {$total + [um [lindex [$iterm getAvgXY] 1]]}] }
+    dict set tap_x $region [expr {$total / [llength $members]}]
+}
+
+# CELLS
+# Trunk cells are listed to be kept from repair. The SRAM buffers are left free, because they are
+# sized after the tree is built.
+set trunk_insts {}
+proc add_cell {name master x y input} {
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {round($x * $::dbu) - [$master getWidth] / 2}] [expr {round($y * $::dbu) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block ${name}_out]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $input }
+        if {[$iterm isOutputSignal]} { $iterm connect $output }
+    }
+    $output setSigType CLOCK
+    if {$master ne $::sram_buffer} { lappend ::trunk_insts $inst }
+    return $output
+}
+
+# ROOT AND SPUR
+# The root inverter stands just inside the core above the pin, and its piece of wire runs north
+# through the gap between bank columns 1 and 2 to the channel.
+set pin_box [[lindex [$root_net getBTerms] 0] getBBox]
+set pin_x   [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set root_y  [expr {[um [$core yMin]] + 4.0}]
+if {$channel_y - $root_y > $trunk_spacing} { error "clock_trunk: the spur is longer than one piece" }
+foreach iterm [$root_net getITerms] { $iterm disconnect }
+set spur [add_cell clock_trunk_root $trunk_inverter $pin_x $root_y $root_net]
+
+# BRANCHES
+# From the channel the trunk runs west and east to the farthest tap on each side, in equal
+# pieces of at most the spacing above. Each tap is fed from the piece that passes it.
+foreach side {west east} {
+    set side_regions {}
+    foreach region $tap_regions {
+        if {($side eq "west") == ([dict get $tap_x $region] < $pin_x)} { lappend side_regions $region }
+    }
+    if {![llength $side_regions]} continue
+    set side_x [lmap region $side_regions { dict get $tap_x $region }]
+    set end_x  [expr {$side eq "west" ? [tcl::mathfunc::min {*}$side_x] : [tcl::mathfunc::max {*}$side_x]}]
+    set length [expr {abs($end_x - $pin_x)}]
+    set count  [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+    set piece  [expr {($end_x - $pin_x) / $count}]
+    set net $spur
+    set inverted 1
+    set pieces {}
+    for {set step 0} {$step < $count} {incr step} {
+        set start [expr {$pin_x + $step * $piece}]
+        set net [add_cell clock_trunk_${side}_$step $trunk_inverter $start $channel_y $net]
+        set inverted [expr {!$inverted}]
+        lappend pieces [list $start [expr {$start + $piece}] $net $inverted]
+    }
+    foreach region $side_regions {
+        set x [dict get $tap_x $region]
+        foreach item $pieces {
+            lassign $item from to net inverted
+            if {($x - $from) * ($x - $to) <= 0} break
+        }
+        set master [expr {$inverted ? $trunk_inverter : $trunk_buffer}]
+        dict set tap_nets $region [add_cell clock_tap_$region $master $x $channel_y $net]
+    }
+}
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a buffer of its own just outside the macro edge that carries it, so
+# that no SRAM shares a leaf of the tree with registers. A shared leaf gave one pin a 0.32 ns
+# edge and made it 0.1 ns later than every register.
+foreach region $tap_regions {
+    set net [dict get $tap_nets $region]
+    foreach iterm [dict get $sinks $region] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+            $iterm connect $net
+            continue
+        }
+        set macro [$inst getBBox]
+        set pin [$iterm getBBox]
+        set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        set y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        if {[$pin xMin] - [$macro xMin] < 2 * $dbu} {
+            set x [expr {[um [$macro xMin]] - 6.0}]
+        } elseif {[$pin yMin] - [$macro yMin] < 2 * $dbu} {
+            set y [expr {[um [$macro yMin]] - 6.0}]
+        } else {
+            set y [expr {[um [$macro yMax]] + 6.0}]
+        }
+        set buffer_net [add_cell "clock_sram_[$inst getName]" $sram_buffer $x $y $net]
+        $iterm connect $buffer_net
+    }
+}
+
+foreach region $tap_regions {
+    puts [format "CLOCK tap %-6s at %7.1f um, %4d clock pins" $region [dict get $tap_x $region] [llength [dict get $sinks $region]]]
+}
+puts "CLOCK trunk of [llength $trunk_insts] cells"
