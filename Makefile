@@ -199,8 +199,8 @@ check-place: $(STITCH_DB)
 	    status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/stitch/check_floorplan.log; exit $$status
 
 # Clock insertion delay and skew at the slow corner on the routed block, SRAM clock pins
-# included, against the limits in the report script.
-CLOCK_REPORT = CHECK_DEF=$(FINAL_DEF) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(BUILD)/final/$(DESIGN_TOP).slow.spef \
+# included. The ECO freezes the tree, so insertion is held 0.4 ns under the plan's 4.0 ns.
+CLOCK_REPORT = MAX_INSERTION=3.6 CHECK_DEF=$(FINAL_DEF) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(BUILD)/final/$(DESIGN_TOP).slow.spef \
     CLOCK_LIB=$(SLOW_LIB) $(OPENROAD) scripts/clock_report.tcl
 
 clock-report: $(FINAL_DB)

@@ -19,15 +19,23 @@ ci-early: $(STITCH_DB)
 ci: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) gpl
-	$(MAKE) check-place check-floorplan-fails
+	$(MAKE) check-place check-floorplan-fails eco-pins-fails
 	$(MAKE) equiv
 	$(MAKE) ci-early
 
-# Every check of sign-off on the final layout, then the project's own checks. Each own check
-# runs even when one before it fails, and the target fails if any did.
+# Both revisions from their sources to GDS and hand-off views, each judged by a whole release
+# run of sign-off, then the project's own checks of each. Every step runs even when one before
+# it fails, and the target fails if any did.
+ECO_SIGNOFF_CONFIG := signoff/usb3_video_eco.toml
+
 signoff: final handoff
-	signoff run $(SIGNOFF_CONFIG) --record
-	$(MAKE) own-checks
+	$(MAKE) eco-final eco-handoff
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --release || failed="$$failed base"; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release || failed="$$failed eco"; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 own-checks: $(FINAL_DB)
 	@mkdir -p $(OWN_CHECKS)

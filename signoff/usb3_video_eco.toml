@@ -1,0 +1,122 @@
+include = "signoff/usb3_video.limits.toml"
+design = "design.json"
+name = "usb3_video_eco"
+
+# The ECO revision is judged on its own final layout against the routed base that it was
+# made from. Another base or ECO build folder can be given with -D base=PATH and -D eco=FOLDER.
+[vars]
+base = "build/final/usb3_video"
+eco = "build/eco"
+layout = "$eco/final/usb3_video_eco"
+netlist = "build/synth/usb3_video.v"
+
+[files]
+synth = "$netlist"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# MODES
+# Both modes read the ECO's copy of the constraints, which carries the new port budgets.
+[[mode]]
+name = "func"
+sdc = ["$eco/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$eco/constraints/shift.sdc"]
+
+# MEMORIES
+# The run-time LEF adds antenna gate area to the input pins, which the kit's view lacks.
+# The address and mask pins are held to the view's own 0.04 ns.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
+
+# PORT BUDGETS OF THE LATE CHANGE
+# Pixel inputs at half the core period, with pix_tready at 40% as before, and the link
+# ports at 55% of the link period.
+[[timing.port]]
+name = ["pix_tvalid", "pix_tdata*", "pix_tkeep*", "pix_tlast", "pix_tuser", "pix_tdest*"]
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["ltx_*", "lrx_*"]
+modes = ["func"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_header_queue.rd_gray", "u_header_queue.wr_gray", "u_payload_fifo.rd_gray", "u_payload_fifo.wr_gray", "u_receive_fifo.rd_gray", "u_receive_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes a transfer, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.core_request", "u_register_crossing.acknowledge", "u_register_crossing.event_toggle"]
+reason = "four-phase register request and acknowledge, and interrupt events as toggles, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_header_queue.g_entry*", "u_payload_fifo.g_entry*", "u_receive_fifo.g_entry*"]
+reason = "FIFO words are written before the write pointer that covers them is synchronized, and read only behind it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.core_address", "u_ahb_registers.core_write", "u_ahb_registers.core_write_data"]
+reason = "held by the fabric side from before the request rises until the acknowledge returns; the core samples them behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_crossing.read_data"]
+reason = "held by the core side from before the acknowledge rises until the request falls; the fabric samples it behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n", "u_core_reset.stages", "u_link_reset.stages"]
+reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in every domain that it clears or reports to"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "lrx_be[0]", "lrx_be[1]", "lrx_be[2]", "lrx_be[3]", "lrx_be[4]", "lrx_be[5]", "lrx_be[6]", "lrx_be[7]"]
+reason = "NONSEQ and SEQ differ only in ahb_htrans[0]; no register has a field above bit 16; the receive side checks packets by their CRC-16 and ignores lrx_be"
+
+# FROZEN
+# Everything but the pixel pins stays as the base has it: the clock tree with its gates, the
+# logic up to sizes and buffers, the outline, the other pins and their order, and the power
+# grid's straps.
+[frozen]
+start = "$base.def"
+keep = ["ports", "clock_tree", "logic", "placement", "outline", "pins", "pin_order"]
+layers = ["met5"]
+except = ["pix_*"]
+reason = "the late change moves the pixel pins to the west fifth of the north edge"
+
+# CHANGED CELLS
+[[goal]]
+figure = "eco_changed_cells"
+value = "cells_added + cells_resized + cells_moved"
+max = 1500
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "handoff/usb3_video_eco.pins.csv"
+built = "$eco/handoff/usb3_video_eco.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/usb3_video_eco.lef"
+built = "$eco/handoff/usb3_video_eco.lef"
+
+[[rebuilt]]
+committed = "handoff/usb3_video_eco.*.lib"
+built = "$eco/handoff/usb3_video_eco.*.lib"
