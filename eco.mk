@@ -21,7 +21,7 @@ ECO_BUDGETS    := $(ECO)/budgets/budgets.rpt
 
 export ECO_SDC ECO_DESIGN ECO_PIN_TABLE ECO_PINS ECO_CELL_LIMIT ECO_BASE_CELLS
 
-.PHONY: eco eco-sdc eco-budgets eco-place eco-route eco-final eco-checks eco-pins-fails eco-handoff
+.PHONY: eco eco-sdc eco-budgets eco-place eco-route eco-final eco-checks eco-pins-fails eco-budgets-fails eco-handoff
 
 eco: eco-final eco-checks
 
@@ -73,7 +73,7 @@ ECO_CHECKS := $(ECO)/checks
 .PHONY: eco-equiv
 eco-equiv: $(ECO)/equiv/run.log
 
-eco-checks: $(ECO_FINAL_DB)
+eco-checks: $(ECO_FINAL_DB) $(ECO_HANDOFF)/$(ECO_DESIGN).func.sdc $(HANDOFF)/$(DESIGN_TOP).func.sdc
 	@rm -rf $(ECO_CHECKS) $(ECO)/equiv && mkdir -p $(ECO_CHECKS)/build
 	@for folder in scripts tools model; do ln -s $(CURDIR)/$$folder $(ECO_CHECKS)/$$folder; done
 	@failed=""; \
@@ -82,8 +82,17 @@ eco-checks: $(ECO_FINAL_DB)
 	$(ECO_CHECKS)/scripts/reset_check.sh $(ECO_NETLIST) > $(ECO_CHECKS)/reset_check.log 2>&1 || failed="$$failed reset_check"; \
 	tclsh scripts/check_eco_pins.tcl $(ECO_FINAL_DEF) $(ECO_BASE).def $(ECO_PIN_TABLE) > $(ECO_CHECKS)/pins.log 2>&1 || failed="$$failed pins"; \
 	$(MAKE) --no-print-directory eco-pins-fails > $(ECO_CHECKS)/pins_fails.log 2>&1 || failed="$$failed pins_fails"; \
+	tclsh scripts/check_port_budgets.tcl $(ECO_HANDOFF)/$(ECO_DESIGN).func.sdc eco > $(ECO_CHECKS)/port_budgets.log 2>&1 || failed="$$failed port_budgets"; \
+	$(MAKE) --no-print-directory eco-budgets-fails > $(ECO_CHECKS)/port_budgets_fails.log 2>&1 || failed="$$failed port_budgets_fails"; \
 	grep -h -E "^(FIGURE|PASS|FAIL)|Verdict" $(ECO_CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi
+
+# The base's constraints must fail the ECO's port budgets.
+eco-budgets-fails: $(HANDOFF)/$(DESIGN_TOP).func.sdc
+	@mkdir -p $(ECO_CHECKS)
+	@! tclsh scripts/check_port_budgets.tcl $< eco > $(ECO_CHECKS)/budgets_on_base.txt 2>&1
+	@grep -q -E "^FAIL port_budgets: .* input delay 7.2000 ns, expected 8.8000 ns" $(ECO_CHECKS)/budgets_on_base.txt
+	@echo "PASS eco_budgets_fails: the base's link and pixel budgets are rejected at the late change's shares"
 
 # A pixel pin east of the west fifth and a link pin off its base place must both be rejected.
 eco-pins-fails:

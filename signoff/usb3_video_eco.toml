@@ -41,8 +41,12 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
 
 # PORT BUDGETS OF THE LATE CHANGE
-# Pixel inputs at half the core period, with pix_tready at 40% as before, and the link
-# ports at 55% of the link period.
+# Pixel inputs at half the core period, with pix_tready at 40% as before, and the link ports
+# at 55% of the link period. Note that these entries do not bind: the included limits give
+# the same ports their base shares first, and the first entry that matches a port binds each
+# key, so the sdc check passes the base's constraints under this file too. An entry in ns is
+# refused for coming after the included "*". The ECO's budget report times every port path
+# at the new budgets from the ECO's constraints instead.
 [[timing.port]]
 name = ["pix_tvalid", "pix_tdata*", "pix_tkeep*", "pix_tlast", "pix_tuser", "pix_tdest*"]
 modes = ["func"]
@@ -92,13 +96,15 @@ names = ["ahb_htrans[0]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", 
 reason = "NONSEQ and SEQ differ only in ahb_htrans[0]; no register has a field above bit 16; the receive side checks packets by their CRC-16 and ignores lrx_be"
 
 # FROZEN
-# Everything but the pixel pins stays as the base has it: the clock tree with its gates, the
-# logic up to sizes and buffers, the outline, the other pins and their order, and the power
-# grid's straps.
+# Everything but the pixel pins and their nets stays as the base has it: the clock tree with
+# its gates, the logic up to sizes and buffers, every placed cell, the outline, the other pins
+# and their order, and the met4 and met5 straps with all other wiring on those layers. met1
+# carries the rails, but also the pin wiring of each resized cell, which changes with it, so
+# it is left out. The grid check holds the rails.
 [frozen]
 start = "$base.def"
 keep = ["ports", "clock_tree", "logic", "placement", "outline", "pins", "pin_order"]
-layers = ["met5"]
+layers = ["met4", "met5"]
 except = ["pix_*"]
 reason = "the late change moves the pixel pins to the west fifth of the north edge"
 
