@@ -9,8 +9,12 @@ floorplan and its derivations in *usb3_video plan*. These notes collect
 what the top level must provide.
 
 The design is built with three streams. The outline was fixed at RTL freeze:
-a die of 4,816.20 by 1,204.08 um with a core of 4,795.96 by 1,175.04 um
-(run r05). The figures of record are in the README's table.
+a die of 4,816.20 by 1,204.08 um with a core of 4,795.96 by 1,175.04 um.
+Two revisions are delivered. The base revision (signed off in run r06) has
+the pins and budgets of the first plan. The ECO revision (run r07) moves the
+pixel pins and raises the pixel and link budgets for the late change, by a
+script on the base's routed database. The figures of record are in the
+README's table.
 
 
 Clocks
@@ -26,10 +30,11 @@ clock           frequency  source                      pin
 
 The three clocks are asynchronous to each other and the block contains all
 the synchronizers that it needs. The top level must not balance them against
-each other. The block's own core tree has an insertion delay of at most
-4.0 ns at the slow corner, so a top-level register that talks to a
-``pix_`` port must be timed with that latency. In scan shift all three clock
-pins run at 25 MHz.
+each other. The block's core tree has an insertion delay of 3.017 ns at the
+slow corner (run r06), and the flow holds it under 3.6 ns. The ECO revision
+keeps the same tree. A top-level register that talks to a ``pix_`` port
+must be timed with that latency, which the block's timing views contain.
+In scan shift all three clock pins run at 25 MHz.
 
 
 Resets
@@ -58,12 +63,16 @@ Port budgets
 
 Every pixel and link port is registered at the block's edge, so the top
 level has the budget below on its side of each port, as a share of the
-port's own clock period. The same figures apply to inputs and outputs.
+port's own clock period. The same figures apply to inputs and outputs, but
+``pix_tready`` keeps 40% in both revisions. Each budget counts from the
+mean arrival of the port's clock at the block's registers, which is how the
+block's SDC states it and how its timing views present it.
 
 ==================  ===========  =============  ================
 ports               clock        base revision  ECO revision
 ==================  ===========  =============  ================
-``pix_``            clk_core     40%            50%
+``pix_`` inputs     clk_core     40%            50%
+``pix_tready``      clk_core     40%            40%
 ``ltx_``, ``lrx_``  clk_link     45%            55%
 ``ahb_``, ``irq``   clk_fabric   55%            55%
 ``scan_``           shift clock  50%            50%
@@ -76,7 +85,8 @@ Pins and supplies
 ====================================================  ================================================
 pins                                                  place
 ====================================================  ================================================
-``pix_`` (78 pins)                                    west edge, north half, met3
+``pix_`` (78 pins), base                              west edge, north half, met3
+``pix_`` (78 pins), ECO revision                      north edge, west fifth, met2
 ``ltx_``, ``lrx_``, ``clk_link``, ``rst_link_n``      east edge, centred, met3
 ``ahb_``, ``irq``, ``clk_fabric``, ``rst_fabric_n``   south edge of the east region, met2
 ``clk_core``, ``rst_core_n``                          south edge near the middle of the strip, met2
@@ -88,10 +98,64 @@ top level may route over the block on met5 only outside the block's own
 straps.
 
 The supply pins are the block's met5 straps, ``VPWR`` and ``VGND``, which
-run east to west along the strip. The top level connects its met5 grid to
-them. The block holds its static IR drop within 3% of the supply on each
-rail. This is the block's share of the chip's limit, and the top level must
-keep its own drop within the rest.
+run east to west along the strip (43 pin shapes each). The top level
+connects its met5 grid or its bumps to every one of them. The block owns
+met1 to met4 over its whole area and its met5 straps; the top level may
+route over the block on met5 only between those straps.
+
+The block's static IR drop is 0.73 mV (0.04% of the 1.80 V typical supply,
+run r06) at the workload's 94.5 mW, with each SRAM taken at 6 mW. That
+figure takes every met5 strap pin as an ideal supply, so it covers only the
+block's own grid below met5. It uses 0.04 points of the 3% that the
+specification gives each rail, and the top level's own drop up to the
+straps must fit in the rest. The SRAM power is the specification's figure,
+not a simulation of the macro, so the drop is an estimate.
+
+Pin tables
+~~~~~~~~~~
+
+The place of every signal pin is committed as a table for the top level,
+one for each revision: ``handoff/usb3_video.pins.csv`` for the base and
+``handoff/usb3_video_eco.pins.csv`` for the ECO revision. Both are written
+by ``scripts/pin_table.tcl`` from the rules below and the frozen outline
+(a die of 4,816.20 by 1,204.08 um). The floorplan places every pin from the
+base table, and the ECO places the ``pix_`` pins from its own. The hand-off
+reads the table back from the routed DEF, and sign-off compares it with the
+committed one byte for byte.
+
+Each row gives the pin, its edge, its order along that edge, the offset of
+its centre from the edge's start in micrometres, and its layer. Order and
+offset count from the west end of the north and south edges and from the
+south end of the east and west edges.
+
+* Each bus runs in bit order, bit 0 nearest the edge's start, and each
+  interface keeps the port order of the Ports table in the specification.
+* Pins stand on every fourth routing track of their layer, 1.84 um apart
+  on met2 and 2.72 um apart on met3. A met2 shape is 0.14 by 0.49 um and a
+  met3 shape 0.80 by 0.30 um, and each touches the die edge.
+* No pin lies within 20 um of a corner.
+
+=================================================  =====  ========================  ========
+pins                                               edge   offsets (um)              orders
+=================================================  =====  ========================  ========
+``pix_`` (78), base                                west   974.10 to 1,183.54        1 to 78
+``pix_`` (78), ECO revision                        north  20.01 to 161.69           1 to 78
+``lrx_`` (76), ``clk_link``, ``rst_link_n``,       east   392.70 to 811.58,         1 to 155
+``ltx_`` (77)                                             centred on the edge
+``scan_mode``, ``scan_en``, ``scan_in[7:0]``       south  20.01 to 36.57            1 to 10
+``scan_out[7:0]``                                  south  930.35 to 943.23          11 to 18
+``clk_core``, ``rst_core_n``                       south  2,528.39 and 2,530.23     19, 20
+``clk_fabric``, ``rst_fabric_n``, ``ahb_`` (86),   south  4,035.81 to 4,197.73      21 to 109
+``irq``
+=================================================  =====  ========================  ========
+
+The base pixel pins end 20 um below the north-west corner, next to the
+pixel input registers. ``clk_core`` and ``rst_core_n`` stand at the middle
+of the gap between bank columns 1 and 2 (2,489.52 to 2,569.56 um), and the
+fabric group starts 20 um east of the last bank column (4,015.80 um). The
+two tables differ only in the 78 ``pix_`` rows, and the north edge holds
+no pin in the base.
+
 
 
 Late change
@@ -100,11 +164,19 @@ Late change
 The ECO revision moves all 78 ``pix_`` pins (``pix_tvalid``,
 ``pix_tready``, ``pix_tdata[63:0]``, ``pix_tkeep[7:0]``, ``pix_tlast``,
 ``pix_tuser``, ``pix_tdest[1:0]``) from the north half of the west edge to
-the westmost fifth of the north edge, on met2, facing the image pipe's relocated port. Its pixel budget
-rises to 50%, and the link budgets rise to 55%. No other pin moves, and the
-link, AHB-Lite, clock, reset, scan and supply pins keep their places. The
-base revision keeps that stretch of the north edge free, so the two
-revisions differ only in the ``pix_`` pins and their input timing.
+the westmost fifth of the north edge, on met2, facing the image pipe's
+relocated port. Its pixel input budget rises to 50% and the link budgets to
+55%, while ``pix_tready`` keeps 40%. No other pin moves, and the link,
+AHB-Lite, clock, reset, scan and supply pins keep their places. The clock
+tree, the clock gates, the macros, the grid and every other cell stay as in
+the base, so the two revisions differ only in the ``pix_`` pins, their nets
+and input timing, one resized output buffer and two antenna buffers with
+51 antenna diodes on the rerouted nets (run r07). Sign-off counts 3 changed
+instances against the limit of 1,500.
+
+The block's own pixel input paths keep 3.6 ns of setup slack at the 50%
+budget, and the link paths 2.1 ns at 55% (run r07), so the top level may use
+the whole budget.
 
 
 Scan
@@ -123,9 +195,10 @@ chain      ports                      clock domain
            ``scan_out[7]``
 =========  =========================  ===========================
 
-The chains of the signed-off layout (run r05) hold 1,215 flops each on
-chains 0 to 4, 1,211 on chain 5, 1,095 on chain 6 and 108 on chain 7. The
-project's scan shift simulation shifts every chain clean at 25 MHz.
+The chains of both revisions (runs r06 and r07) hold 1,233 flops each on
+chains 0 to 4, 1,232 on chain 5, 1,099 on chain 6 and 108 on chain 7. The
+project's scan shift simulation shifts every chain of each revision's
+routed netlist clean at 25 MHz.
 
 The tester holds ``scan_mode`` at 1 for the whole test. ``scan_en`` is 1 to
 shift at 25 MHz on all three clock pins and 0 to capture at the functional
@@ -174,21 +247,34 @@ cleared by any write.
 Hand-off views
 --------------
 
-The Makefile builds these views of each revision from a clean checkout:
+``make handoff`` builds the views of the base revision in
+``build/handoff/``, and ``make eco-handoff`` those of the ECO revision in
+``build/eco/handoff/``, each from its own final layout:
 
-=================  ===========================================================
-view               contents
-=================  ===========================================================
-GDS                layout, with the SRAM macros merged in
-LEF                abstract with pins, met1 to met4 obstructions and the met5
-                   supply straps
-Liberty            timing model at the slow and fast corners, made from the
-                   routed block
-netlist            routed Verilog netlist with scan chains
-SPEF               extracted parasitics at each corner
-SDC                constraints for the ``func`` and ``shift`` modes
-=================  ===========================================================
+==========================  ================================================
+view                        contents
+==========================  ================================================
+GDS                         layout, with the SRAM macros merged in
+LEF                         abstract with pins, supply pins (the met5
+                            straps) and met1 to met4 obstructions
+Liberty, one a corner       timing model at ss_100C_1v60, tt_025C_1v80 and
+                            ff_n40C_1v95, each written in a session of its
+                            own corner from constraints without a driving
+                            cell
+netlist                     routed Verilog netlist with scan chains
+SPEF, one a corner          parasitics extracted with the maximum, nominal
+                            and minimum rules, for the same three corners
+SDC                         constraints for the ``func`` and ``shift`` modes
+pin table                   the pins read back from the routed DEF
+==========================  ================================================
 
-``make handoff`` writes the views of the base revision to ``build/handoff/``.
-The ECO revision has no views yet.
-Figures that rest on the typical-only SRAM view are estimates.
+The LEF, the three Liberty views and the pin table of each revision are
+committed in ``handoff/`` (``usb3_video.*`` and ``usb3_video_eco.*``), and
+sign-off checks that the ones built from a clean checkout equal them.
+
+Use the ss view for setup at the slow corner, the ff view for hold at the
+fast corner, and the tt view only for the typical corner. Every path
+through an SRAM rests on the macro's typical-only view, timed with a 10%
+derate at every corner, so those figures are estimates, as are the SRAM
+pin transitions and the power and IR figures that take each SRAM at
+6 mW.

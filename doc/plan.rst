@@ -177,9 +177,11 @@ inactive (``csb1`` high, ``clk1`` low).
   left-edge pins, the address drivers and vertical routing, so 763.14 um and
   3,052.56 um for four columns.
 * The address and mask pins carry a 40 ps transition limit in the macro's
-  view. Each is driven by a strong cell within about 20 um of the pin, in
-  the gap for the left-edge pins. A pin that still misses is listed with its
-  measured transition and held to the SDC's own limit.
+  view, measured from 10% to 90%, which is about 30 ps in the cells' 20%
+  to 80% terms. Each pin is driven by its own ``clkinv_16`` within a few
+  micrometres, with a ``clkinv_16`` pre-driver and a ``buf_12`` behind it,
+  so that the final stage sees a sharp edge. Every pin is held to the view's
+  limit.
 
 Pins
 ~~~~
@@ -201,7 +203,9 @@ Pins
    * - ``scan_``
      - south edge of the west region
 
-Vertical edges take pins on met3 and horizontal edges on met2. Signals route
+Every pin is placed from the committed pin table of its revision, which
+*Integration notes* describes. Vertical edges take pins on met3 and
+horizontal edges on met2. Signals route
 on met1 to met4. The macros block met1 to met4, so every signal runs through
 the channel and the gaps.
 
@@ -221,13 +225,137 @@ level budgets the rest.
 Clock tree and scan
 -------------------
 
-The core clock tree is rooted at the middle of the strip, next to the
-``clk_core`` pin, and its trunk runs along the channel. The farthest
-registers lie about 3.6 mm from the root, and a repeated clock wire costs
-0.66 to 0.89 ns per mm at the slow corner, so the trunk alone takes 2.4 to
-3.2 ns. We therefore aim for an insertion delay of at most 4.0 ns and a skew
-of at most 0.3 ns at the slow corner, SRAM clock pins included. The link and
-fabric trees are small and local to the east region.
+The core clock enters at the ``clk_core`` pin on the south edge, in the gap
+between bank columns 1 and 2. A root inverter stands above the pin, and the
+trunk runs north through the gap to the channel's centre line, then west and
+east along it. Each of the six regions of the strip has one tap on the trunk,
+at the mean x of the clock pins that it drives:
+
+=======  ===========================  =========================================
+region   extent                       sinks
+=======  ===========================  =========================================
+west     core edge to the gap west    pixel input, line writer
+         of bank 0
+bank 0   gap west of bank 0 to the    bank registers, the channel's share of
+to 3     macros' east edge            the read and write buses, SRAM clock pins
+east     east of bank 3 to the core   read-bus capture, packetizer, parser,
+         edge                         scheduler, crossings
+=======  ===========================  =========================================
+
+A region whose registers all sit behind clock gates of other regions gets no
+tap. The tree builder grows a tree under each tap and adds delay on the trunk
+ahead of the taps that it reaches early, so that all core clock pins land
+together. The link and fabric trees at the east end are the builder's own.
+
+The farthest core registers, at the west end of the line writer, lie about
+3.6 mm of Manhattan wire from the pin: 0.6 mm up the gap to the channel,
+2.5 mm along it and 0.5 mm to the north or south row.
+
+Repeated clock wire
+~~~~~~~~~~~~~~~~~~~
+
+We derive the cell and spacing of a repeated clock wire from the slow
+Liberty (ss, 1.60 V, 100 C) and the maximum extraction rules, which the slow
+corner is signed off with. A minimum-width met3 or met4 wire has 0.232 ohm/um.
+In the channel it runs between neighbours at minimum spacing, with met2 below
+and met4 above, which gives 0.252 fF/um. Each candidate was timed as a chain
+of nine equal stages with the wire as a distributed RC, and the delay is that
+of the slower edge in the middle of the chain.
+
+Over 670 um the wire's own RC delay is only about 13 ps. The driver's
+resistance into the wire's capacitance dominates, so the delay per mm keeps
+falling as the pieces grow longer, and the edge rate sets the spacing. We
+hold every clock edge, the trunk included, to the 150 ps at the typical
+corner that sign-off asks at the register clock pins:
+
+===========  ========  ===========  ============  ===========  ===========
+cell         spacing   stage delay  delay per mm  edge, slow   edge, typ.
+===========  ========  ===========  ============  ===========  ===========
+clkinv_16    670 um    298 ps       0.44 ns       233 ps       150 ps
+inv_16       480 um    240 ps       0.50 ns       224 ps       148 ps
+clkinv_8     430 um    303 ps       0.70 ns       244 ps       150 ps
+buf_16       460 um    363 ps       0.79 ns       217 ps       148 ps
+clkbuf_16    500 um    428 ps       0.86 ns       224 ps       148 ps
+===========  ========  ===========  ============  ===========  ===========
+
+The trunk is therefore a ``clkinv_16`` every 670 um at most, at 0.44 ns per
+mm. A buffer pays for its two inner stages, so the buffered wires of the
+first plan cost 0.79 to 0.86 ns per mm. A tap is a ``clkinv_16`` where the
+trunk is inverted at its place and a ``clkbuf_16`` where it is not, so that
+every register sees the rising edge.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The 3.6 mm to the farthest registers cost 3.6 x 0.44 = 1.6 ns of repeated
+wire. Below that come the clock gates and the leaf levels. A gated branch
+(the ``sdlclkp_2`` and its own tree, up to 408 registers) takes 1.1 to 1.3 ns
+on our layouts, and the tap and the last leaf stage about 0.3 ns. The
+insertion delay then follows as about 1.6 + 1.2 + 0.3 = 3.1 ns. We build the
+tree to stay under 3.6 ns, so that the tree that the ECO freezes keeps
+0.4 ns to the 4.0 ns target. Skew is held to 0.3 ns at the slow corner,
+SRAM clock pins included.
+
+Gated branches
+~~~~~~~~~~~~~~
+
+The tree builder balances every branch against the slowest one. A gate whose
+registers are spread along the strip needs a long tree of its own, and the
+whole core clock then waits for it. On the layout of run r04, the 42
+registers behind the parser's hold gate lay between x = 1,817 and
+4,022 um, that gated branch took 2.1 ns, and the core insertion came out at
+3.98 ns (4.26 ns when that layout is rebuilt with the present tools).
+
+Every core clock gate whose registers spread wider than one bank column
+(763 um) is therefore copied into each region that holds some of them. Each
+copy keeps the gate's enable and test enable, drives only the registers of
+its region and is placed at their centroid. A gated branch then never spans
+more than a region, so its delay no longer depends on where the placer puts
+the registers. On the present netlist this adds 17 gates (11 gates are
+spread).
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Each SRAM clock pin gets a ``clkbuf_4`` of its own just outside its macro,
+hung on its region's tap before the tree is built. With the tree standing,
+each of these buffers is placed, sized and fed either from where the builder
+hung it or from the tap, whichever brings its pin nearest the registers' mean
+arrival with an edge of at most 0.15 ns. A pin left on a shared leaf had a
+0.32 ns edge and came 0.1 ns after every register.
+
+Results
+~~~~~~~
+
+Insertion delay and skew are measured on the routed layout with the slow
+corner's extracted parasitics, SRAM clock pins included, by
+``scripts/clock_report.tcl``. Slack is sign-off's, over both modes and the
+slow, typical and fast corners:
+
+==================  =========  =====  =============  ======  =====  =====  ======
+netlist             insertion  skew   SRAM pins      gate    tree   setup  hold
+                                                     copies  cells
+==================  =========  =====  =============  ======  =====  =====  ======
+present, 013eb7d    2.974 ns   0.253  2.749 to       17      942    1.147  0.082
+                               ns     2.934 ns                      ns     ns
+later RTL, pins     3.017 ns   0.116  2.950 to       7       1,160  0.800  0.037
+from the pin table             ns     2.976 ns                      ns     ns
+run r04, a14f6f6    3.353 ns   0.244  3.108 to       15      1,234  not    not
+                               ns     3.353 ns                      run    run
+==================  =========  =====  =============  ======  =====  =====  ======
+
+Tree cells are the trunk's and the builder's core cells. The tree builder
+alone, with neither trunk nor gate copies, gave 3.317 ns and 0.261 ns on the
+present netlist and 4.261 ns on run r04's.
+
+The flow holds the core insertion to 3.6 ns (``scripts/clock_report.tcl``
+with a 3.6 ns limit), so that the tree frozen by the ECO keeps 0.4 ns to the
+4.0 ns target. The layout signed off in run r06 gives 3.017 ns and
+0.116 ns. The link and fabric trees are small and local to the east region,
+and are the tree builder's own.
+
+Scan
+~~~~
 
 Scan is full scan with eight chains: six on the core clock, one on the link
 clock and one on the fabric clock. No chain crosses a clock domain, so no

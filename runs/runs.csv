@@ -6,3 +6,5 @@ r02,10a9122+,3,signoff,0.475,0.00,,,0.063,0,1,30676,389452,49.4,r02_first_routed
 r03,476c3b6,3,signoff,1.776,0.00,,,0.086,0,0,30009,388080,49.3,r03_second_routed.rst
 r04,a14f6f6,3,signoff,0.400,0.00,,,0.058,0,1,30013,385744,49.3,r04_signoff.rst
 r05,0555451,3,signoff,1.713,0.00,,,0.081,0,0,29652,383908,48.2,r05_signoff_pass.rst
+r06,0e52cd3,3,signoff,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r06_base_closure.rst
+r07,788ffc7,3,signoff eco,0.800,0.00,,,0.063,0,0,31605,400190,48.5,r07_eco.rst
