@@ -119,20 +119,23 @@ where the SRAM pins meet the routing tracks.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 4643a9b. At that commit the figures of record
-(run r05) are:
+The RTL was first frozen at commit 4643a9b (run r05), which fixed the
+outline. It was changed once after that, at commit e169230, for the second
+review's cases S2 and S3 and for the packetizer's equivalence exception
+(see *Design review*). The outline did not move, and the floorplan script
+now stops if the computed die differs from it. The figures of record:
 
-================================  ==============================
-quantity                          value
-================================  ==============================
-synthesized cells                 21,589
-standard-cell area with scan      321,103 um2
-macros                            8, 2,276,308 um2
-starting utilization              46.1% (cells with scan and macros)
-core                              4,795.96 by 1,175.04 um
-die                               4,816.20 by 1,204.08 um
-channel between the macro rows    341.96 um
-================================  ==============================
+================================  ==============  ==============
+quantity                          4643a9b (r05)   e169230 (r06)
+================================  ==============  ==============
+synthesized cells                 21,589          22,252
+standard-cell area with scan      321,103 um2     327,953 um2
+starting utilization              46.1%           46.2%
+================================  ==============  ==============
+
+Both have the eight macros (2,276,308 um2), a core of 4,795.96 by
+1,175.04 um, a die of 4,816.20 by 1,204.08 um and a channel of 341.96 um
+between the macro rows.
 
 An RTL change after the freeze needs a reason from a report, a review or a
 failing test, named in its commit message.
