@@ -197,6 +197,8 @@ check-place: $(STITCH_DB)
 	    status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/floorplan/check.log; exit $$status
 	@CHECK_DEF=$(STITCH_DEF) CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/stitch/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E "^(PASS|FAIL)" $(BUILD)/stitch/check_floorplan.log; exit $$status
+	@tclsh scripts/pin_table.tcl def $(STITCH_DEF) $(BUILD)/stitch/$(DESIGN_TOP).pins.csv > /dev/null
+	@cmp $(BUILD)/stitch/$(DESIGN_TOP).pins.csv $(PIN_TABLE) && echo "PASS pin table: the stitched layout's pins equal $(PIN_TABLE)"
 
 # Clock insertion delay and skew at the slow corner on the routed block, SRAM clock pins
 # included. The ECO freezes the tree, so insertion is held 0.4 ns under the plan's 4.0 ns.
