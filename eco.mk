@@ -73,7 +73,7 @@ ECO_CHECKS := $(ECO)/checks
 .PHONY: eco-equiv
 eco-equiv: $(ECO)/equiv/run.log
 
-eco-checks: $(ECO_FINAL_DB) $(ECO_HANDOFF)/$(ECO_DESIGN).func.sdc $(HANDOFF)/$(DESIGN_TOP).func.sdc
+eco-checks: $(ECO_FINAL_DB) $(ECO)/handoff/$(ECO_DESIGN).func.sdc $(HANDOFF)/$(DESIGN_TOP).func.sdc
 	@rm -rf $(ECO_CHECKS) $(ECO)/equiv && mkdir -p $(ECO_CHECKS)/build
 	@for folder in scripts tools model; do ln -s $(CURDIR)/$$folder $(ECO_CHECKS)/$$folder; done
 	@failed=""; \
