@@ -8,3 +8,4 @@ r04,a14f6f6,3,signoff,0.400,0.00,,,0.058,0,1,30013,385744,49.3,r04_signoff.rst
 r05,0555451,3,signoff,1.713,0.00,,,0.081,0,0,29652,383908,48.2,r05_signoff_pass.rst
 r06,0e52cd3,3,signoff,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r06_base_closure.rst
 r07,788ffc7,3,signoff eco,0.800,0.00,,,0.063,0,0,31605,400190,48.5,r07_eco.rst
+r08,b6ec889,3,release,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r08_release.rst
