@@ -1,9 +1,9 @@
 # SYNTHESIS
 # gatesyn runs the script in tools/synth.tcl at the slow corner.
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(SRAM_LIB) $(STREAMS_STAMP)
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(DESIGN_FILE) $(SRAM_LIB) $(STREAMS_STAMP)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc SIGNOFF_SDC_DIR=/opt/signoff \
+	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc SIGNOFF_SDC_DIR=/opt/signoff DESIGN_HOME=$(CURDIR) \
 	    gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s"; \
 	grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/synth.log
