@@ -4,6 +4,11 @@ NUM_STREAMS ?= $(RTL_STREAMS)
 THREADS     ?= 8
 BUILD       ?= build
 
+# The level's design file holds its clocks, which the constraints read. VIEW_NAME names its
+# hand-off views.
+DESIGN_FILE ?= design.json
+VIEW_NAME   ?= $(DESIGN_TOP)
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -28,7 +33,7 @@ SRAM_GDS     := $(KIT_DIR)/sky130_sram_macros/gds/$(SRAM).gds
 # about twice as slow as a scan flop behind a multiplexer) and flops with both set and clear.
 DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*
 
-export DESIGN_TOP NUM_STREAMS THREADS PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM SRAM_LEF SRAM_LIB DONT_USE_CELLS
+export DESIGN_FILE DESIGN_TOP NUM_STREAMS THREADS PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM SRAM_LEF SRAM_LIB DONT_USE_CELLS
 
 # STAGES
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
@@ -139,39 +144,39 @@ LIB_ff_n40C_1v95  := $(FAST_LIB)
 SPEF_ss_100C_1v60 := slow
 SPEF_tt_025C_1v80 := typical
 SPEF_ff_n40C_1v95 := fast
-HANDOFF_FILES := $(HANDOFF)/$(DESIGN_TOP).gds $(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).v \
-    $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(DESIGN_TOP).$(corner).lib $(HANDOFF)/$(DESIGN_TOP).$(corner).spef) \
-    $(HANDOFF)/$(DESIGN_TOP).func.sdc $(HANDOFF)/$(DESIGN_TOP).shift.sdc $(HANDOFF)/$(DESIGN_TOP).pins.csv
+HANDOFF_FILES := $(HANDOFF)/$(VIEW_NAME).gds $(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF)/$(VIEW_NAME).v \
+    $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(VIEW_NAME).$(corner).lib $(HANDOFF)/$(VIEW_NAME).$(corner).spef) \
+    $(HANDOFF)/$(VIEW_NAME).func.sdc $(HANDOFF)/$(VIEW_NAME).shift.sdc $(HANDOFF)/$(VIEW_NAME).pins.csv
 
 handoff: $(HANDOFF_FILES)
 
-$(HANDOFF)/$(DESIGN_TOP).gds: $(FINAL_GDS)
+$(HANDOFF)/$(VIEW_NAME).gds: $(FINAL_GDS)
 	@mkdir -p $(@D) && cp $< $@
 
 # The pin table read back from the routed DEF, which sign-off compares with the committed one.
-$(HANDOFF)/$(DESIGN_TOP).pins.csv: scripts/pin_table.tcl $(FINAL_DB)
+$(HANDOFF)/$(VIEW_NAME).pins.csv: scripts/pin_table.tcl $(FINAL_DB)
 	@mkdir -p $(@D) && tclsh scripts/pin_table.tcl def $(FINAL_DEF) $@
 
-$(HANDOFF)/$(DESIGN_TOP).v: $(FINAL_DB)
-	@mkdir -p $(@D) && cp $(BUILD)/final/$(@F) $@
+$(HANDOFF)/$(VIEW_NAME).v: $(FINAL_DB)
+	@mkdir -p $(@D) && cp $(BUILD)/final/$(DESIGN_TOP).v $@
 
-$(HANDOFF)/$(DESIGN_TOP).%.spef: $(FINAL_DB)
+$(HANDOFF)/$(VIEW_NAME).%.spef: $(FINAL_DB)
 	@mkdir -p $(@D) && cp $(BUILD)/final/$(DESIGN_TOP).$(SPEF_$*).spef $@
 
-$(HANDOFF)/$(DESIGN_TOP).lef $(HANDOFF)/$(DESIGN_TOP).func.sdc &: flow/abstract.tcl $(FINAL_DB)
-	$(call view_session,abstract,MODE_SDC=constraints/func.sdc OUT_LEF=$(HANDOFF)/$(DESIGN_TOP).lef OUT_SDC=$(HANDOFF)/$(DESIGN_TOP).func.sdc)
+$(HANDOFF)/$(VIEW_NAME).lef $(HANDOFF)/$(VIEW_NAME).func.sdc &: flow/abstract.tcl $(FINAL_DB)
+	$(call view_session,abstract,MODE_SDC=constraints/func.sdc OUT_LEF=$(HANDOFF)/$(VIEW_NAME).lef OUT_SDC=$(HANDOFF)/$(VIEW_NAME).func.sdc)
 	@# The first line of each written view names the script that wrote it.
-	@sed -i '1s|.*|# Abstract of $(DESIGN_TOP), written by flow/abstract.tcl from the final layout (make handoff)|' $(HANDOFF)/$(DESIGN_TOP).lef
+	@sed -i '1s|.*|# Abstract of $(VIEW_NAME), written by flow/abstract.tcl from the final layout (make handoff)|' $(HANDOFF)/$(VIEW_NAME).lef
 
-$(HANDOFF)/$(DESIGN_TOP).shift.sdc: flow/abstract.tcl $(FINAL_DB)
+$(HANDOFF)/$(VIEW_NAME).shift.sdc: flow/abstract.tcl $(FINAL_DB)
 	$(call view_session,abstract,MODE_SDC=constraints/shift.sdc OUT_SDC=$@)
 
-$(HANDOFF)/$(DESIGN_TOP).%.lib: flow/timing_model.tcl $(FINAL_DB)
+$(HANDOFF)/$(VIEW_NAME).%.lib: flow/timing_model.tcl $(FINAL_DB)
 	$(call view_session,timing_model,CORNER=$* CORNER_LIB=$(LIB_$*) IN_SPEF=$(BUILD)/final/$(DESIGN_TOP).$(SPEF_$*).spef OUT_LIB=$@)
-	@sed -i '1s|.*|/* Timing view of $(DESIGN_TOP) at $*, written by flow/timing_model.tcl from the final layout (make handoff) */|' $@
+	@sed -i '1s|.*|/* Timing view of $(VIEW_NAME) at $*, written by flow/timing_model.tcl from the final layout (make handoff) */|' $@
 
 # Copies the views that sign-off compares into handoff/, after a change of the layout.
-handoff-commit: $(HANDOFF)/$(DESIGN_TOP).lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(DESIGN_TOP).$(corner).lib)
+handoff-commit: $(HANDOFF)/$(VIEW_NAME).lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(VIEW_NAME).$(corner).lib)
 	@mkdir -p handoff && cp $^ handoff/
 
 # PICTURE
@@ -201,8 +206,10 @@ check-place: $(STITCH_DB)
 	@cmp $(BUILD)/stitch/$(DESIGN_TOP).pins.csv $(PIN_TABLE) && echo "PASS pin table: the stitched layout's pins equal $(PIN_TABLE)"
 
 # Clock insertion delay and skew at the slow corner on the routed block, SRAM clock pins
-# included. The ECO freezes the tree, so insertion is held 0.4 ns under the plan's 4.0 ns.
-CLOCK_REPORT = MAX_INSERTION=3.6 CHECK_DEF=$(FINAL_DEF) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(BUILD)/final/$(DESIGN_TOP).slow.spef \
+# included. The ECO freezes the tree, so the base's insertion is held 0.4 ns under the plan's
+# 4.0 ns; the speed grade has no ECO and is held to the plan's limit.
+MAX_INSERTION ?= 3.6
+CLOCK_REPORT = MAX_INSERTION=$(MAX_INSERTION) CHECK_DEF=$(FINAL_DEF) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(BUILD)/final/$(DESIGN_TOP).slow.spef \
     CLOCK_LIB=$(SLOW_LIB) $(OPENROAD) scripts/clock_report.tcl
 
 clock-report: $(FINAL_DB)
@@ -227,3 +234,12 @@ clean-flow:
 
 include signoff.mk
 include eco.mk
+
+# 100 MHZ SPEED GRADE
+# The grade is built from the same sources in its own folder, with the core period of its
+# design file: make grade-TARGET runs TARGET for it (grade-final, grade-handoff and so on).
+GRADE_BUILD := build/g100
+GRADE_VARS  := BUILD=$(GRADE_BUILD) DESIGN_FILE=designs/usb3_video_100.json VIEW_NAME=usb3_video_100 MAX_INSERTION=4.0
+
+grade-%:
+	$(MAKE) --no-print-directory $(GRADE_VARS) $*

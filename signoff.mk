@@ -37,14 +37,14 @@ signoff: final handoff
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
-own-checks: $(FINAL_DB) $(HANDOFF)/$(DESIGN_TOP).func.sdc
+own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
 	@mkdir -p $(OWN_CHECKS)
 	@failed=""; \
-	scripts/scan_shift.sh $(FINAL_NETLIST) > $(OWN_CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
-	scripts/reset_check.sh $(FINAL_NETLIST) > $(OWN_CHECKS)/reset_check.log 2>&1 || failed="$$failed reset_check"; \
+	BUILD=$(BUILD) scripts/scan_shift.sh $(FINAL_NETLIST) > $(OWN_CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	BUILD=$(BUILD) scripts/reset_check.sh $(FINAL_NETLIST) > $(OWN_CHECKS)/reset_check.log 2>&1 || failed="$$failed reset_check"; \
 	$(MAKE) --no-print-directory clock-report > $(OWN_CHECKS)/clock_report.log 2>&1 || failed="$$failed clock_report"; \
-	scripts/ack_to_header.sh > $(OWN_CHECKS)/ack_to_header.log 2>&1 || failed="$$failed ack_to_header_cycles"; \
-	tclsh scripts/check_port_budgets.tcl $(HANDOFF)/$(DESIGN_TOP).func.sdc base > $(OWN_CHECKS)/port_budgets.log 2>&1 || failed="$$failed port_budgets"; \
+	TB_BUILD=$(BUILD)/tb scripts/ack_to_header.sh > $(OWN_CHECKS)/ack_to_header.log 2>&1 || failed="$$failed ack_to_header_cycles"; \
+	tclsh scripts/check_port_budgets.tcl $(HANDOFF)/$(VIEW_NAME).func.sdc base $(DESIGN_FILE) > $(OWN_CHECKS)/port_budgets.log 2>&1 || failed="$$failed port_budgets"; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl > $(OWN_CHECKS)/floorplan.log 2>&1 || failed="$$failed floorplan"; \
 	grep -h -E "^(FIGURE|PASS|FAIL)" $(OWN_CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

@@ -89,11 +89,25 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] 
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_register_crossing.u_event_sync.meta*/D]
 
 # ASYNCHRONOUS RESETS
-# rst_core_n is asserted at any time. It clears reset_sync at once and is released through it,
-# and the fabric side watches it through a synchronizer.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_core_n]
-set_false_path -hold -from [get_ports rst_core_n]
+# A reset port is asserted at any time, and its assertion clears its flops at once: the minimum
+# reset length, four cycles of the slowest clock that must see the reset (Ports, packets and
+# registers, section Resets), covers that latency. Its release must reach each synchronizer
+# within one period of that synchronizer's own clock, so that the synchronizer sees it within
+# the three cycles that the minimum length counts. Each bound is therefore the period of the
+# clock that the endpoint's synchronizer runs on, and not the faster clock of the crossings above.
 
-# rst_link_n is handled the same way, with the same bound.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_link_n]
-set_false_path -hold -from [get_ports rst_link_n]
+# rst_core_n clears the core reset synchronizer, which runs on clk_core.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_core_reset.stages*/RESET_B]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_core_reset.stages*/RESET_B]
+
+# The fabric side watches rst_core_n through its reset synchronizer, which runs on clk_fabric.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_register_crossing.u_reset_sync.meta*/D]
+set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_register_crossing.u_reset_sync.meta*/D]
+
+# rst_link_n clears the link reset synchronizer, which runs on clk_link.
+set_max_delay $link_period -ignore_clock_latency -from [get_ports rst_link_n] -to [get_pins u_link_reset.stages*/RESET_B]
+set_false_path -hold -from [get_ports rst_link_n] -to [get_pins u_link_reset.stages*/RESET_B]
+
+# The fabric side watches rst_link_n through its reset synchronizer, which runs on clk_fabric.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports rst_link_n] -to [get_pins u_register_crossing.u_reset_sync.meta*/D]
+set_false_path -hold -from [get_ports rst_link_n] -to [get_pins u_register_crossing.u_reset_sync.meta*/D]

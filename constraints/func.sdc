@@ -1,15 +1,29 @@
 # CLOCKS
-set core_period   12.658
-set link_period   16.000
-set fabric_period 20.000
+# Each level's periods stand in its design file, read from there: design.json for the 79 MHz
+# revisions, the file that DESIGN_FILE names for another speed grade.
+proc design_clock_period {port} {
+    set file design.json
+    if {[info exists ::env(DESIGN_FILE)]} { set file $::env(DESIGN_FILE) }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp "\"port\": *\"$port\",\\s*\"period_ns\": *(\[0-9.\]+)" $text -> period]} {
+        error "no period_ns for $port in $file"
+    }
+    return $period
+}
+set core_period   [design_clock_period clk_core]
+set link_period   [design_clock_period clk_link]
+set fabric_period [design_clock_period clk_fabric]
 
 create_clock -name clk_core   -period $core_period   [get_ports clk_core]
 create_clock -name clk_link   -period $link_period   [get_ports clk_link]
 create_clock -name clk_fabric -period $fabric_period [get_ports clk_fabric]
 
-set_clock_uncertainty -setup 0.380 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.480 [get_clocks clk_link]
-set_clock_uncertainty -setup 0.600 [get_clocks clk_fabric]
+# Setup uncertainty is 3% of each period, rounded up to the picosecond.
+foreach {clock period} [list clk_core $core_period clk_link $link_period clk_fabric $fabric_period] {
+    set_clock_uncertainty -setup [expr {ceil(30.0 * $period - 1e-6) / 1000.0}] [get_clocks $clock]
+}
 set_clock_uncertainty -hold  0.050 [all_clocks]
 
 # MODE

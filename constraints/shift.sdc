@@ -36,6 +36,9 @@ port_budget clk_fabric $half_period \
 scan_budgets 0.50 [list $shift_period $shift_period $shift_period]
 
 # CROSSINGS
-# In shift the reset ports reach only the reset synchronizers, after half a shift period outside.
+# In shift every clock runs at the shift period, which bounds each crossing and each reset port.
 set crossing_bound $shift_period
+set core_period    $shift_period
+set link_period    $shift_period
+set fabric_period  $shift_period
 source constraints/crossings.sdc

@@ -10,7 +10,10 @@ limit=10
 runs=${ACK_TO_HEADER_RUNS:-"two_streams credit retry workload"}
 extra=${ACK_TO_HEADER_PLUSARGS:-}
 
-python3 - "$build" "${DESIGN_JSON:-design.json}" <<'PY'
+design_file=${DESIGN_FILE:-design.json}
+period=$(python3 -c 'import json, sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"][0])' "$design_file")
+
+python3 - "$build" "$design_file" <<'PY'
 import json, sys, tomllib
 build = sys.argv[1]
 design = json.load(open(sys.argv[2]))
@@ -40,14 +43,14 @@ failed=0
 for run in $runs; do
   # shellcheck disable=SC2086
   # The bench keeps running after a failure, so the probe reports on the whole run.
-  "$build/obj/sim" +test="$run" $extra +period_ns=12.658 +verilator+error+limit+1000 > "$build/$run.log" 2>&1 || true
+  "$build/obj/sim" +test="$run" $extra +period_ns="$period" +verilator+error+limit+1000 > "$build/$run.log" 2>&1 || true
   figure=$(sed -n 's/^FIGURE ack_to_header_cycles \([0-9]*\)$/\1/p' "$build/$run.log" | tail -n 1)
   timed=$(sed -n 's/^ack_to_header: \([0-9]*\) ACKs timed.*/\1/p' "$build/$run.log" | tail -n 1)
   if [ -z "$figure" ] || [ -z "$timed" ] || [ "$timed" -eq 0 ]; then
     echo "ack_to_header: +test=$run timed no ACK, see $build/$run.log"
     exit 1
   fi
-  echo "ack_to_header: +test=$run, $timed ACKs, at most $figure core cycles"
+  echo "ack_to_header: +test=$run at $period ns, $timed ACKs, at most $figure core cycles"
   grep '^ack_to_header: .* headers queued' "$build/$run.log" | tail -n 1
   if grep -q '^PROBE FAIL' "$build/$run.log"; then
     grep '^PROBE FAIL' "$build/$run.log"

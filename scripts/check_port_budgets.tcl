@@ -1,10 +1,22 @@
 # Holds the pixel and link port budgets of a written SDC to one revision's shares. Sign-off's
 # sdc check takes the first limit that matches a port, which is the base's share, so the late
-# change's higher shares are checked here.
-lassign $argv sdc_file revision
+# change's higher shares are checked here. The periods are the design file's (default
+# design.json), so that a speed grade is held at its own period.
+lassign $argv sdc_file revision design_file
+if {$design_file eq ""} { set design_file design.json }
 
-set core_period 12.658
-set link_period 16.000
+proc design_clock_period {file port} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp "\"port\": *\"$port\",\\s*\"period_ns\": *(\[0-9.\]+)" $text -> period]} {
+        puts "FAIL port_budgets: no period_ns for $port in $file"
+        exit 1
+    }
+    return $period
+}
+set core_period [design_clock_period $design_file clk_core]
+set link_period [design_clock_period $design_file clk_link]
 switch $revision {
     base { set pixel_in 0.40; set link_share 0.45 }
     eco  { set pixel_in 0.50; set link_share 0.55 }
@@ -71,5 +83,5 @@ if {[llength $problems]} {
     puts "FAIL port_budgets: [llength $problems] problems in $sdc_file for the $revision revision, first: [lindex $problems 0]"
     exit 1
 }
-puts [format "PASS port_budgets: %s revision, pixel inputs at %.0f%%, pix_tready at 40%%, link ports at %.0f%% in %s" \
-    $revision [expr {100 * $pixel_in}] [expr {100 * $link_share}] $sdc_file]
+puts [format "PASS port_budgets: %s revision at a %.3f ns core period, pixel inputs at %.0f%%, pix_tready at 40%%, link ports at %.0f%% in %s" \
+    $revision $core_period [expr {100 * $pixel_in}] [expr {100 * $link_share}] $sdc_file]

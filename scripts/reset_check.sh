@@ -16,9 +16,9 @@ fi
 netlist=$(realpath "$1")
 cd "$(dirname "$0")/.."
 
-out=build/reset_check/functional
+out=${BUILD:-build}/reset_check/functional
 if [ -n "$cut" ]; then
-    out=build/reset_check/cut_$cut
+    out=${BUILD:-build}/reset_check/cut_$cut
 fi
 rm -rf "$out"
 mkdir -p "$out"

@@ -17,13 +17,13 @@ fi
 netlist=$(realpath "$1")
 cd "$(dirname "$0")/.."
 
-out=build/scan_sim/shift
+out=${BUILD:-build}/scan_sim/shift
 copy_option=
 if [ $broken = 1 ]; then
-    out=build/scan_sim/broken
+    out=${BUILD:-build}/scan_sim/broken
     copy_option="--break-copy $out/broken.v"
 elif [ -n "$resets" ]; then
-    out=build/scan_sim/resets_low
+    out=${BUILD:-build}/scan_sim/resets_low
 fi
 rm -rf "$out"
 mkdir -p "$out"

@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Failing endpoints of a sign-off timing run, by class.
+
+Reads OUT/timing/MODE/CORNER/sta.tsv of a sign-off run (its 'slack' rows: type, check,
+endpoint, slack, startpoint) and prints, for each mode and corner, the endpoints whose slack
+is below zero, grouped by check and by the units at both ends, with their count and worst
+slack. A run folder without timing tables, or a table without slack rows, is an error.
+
+    scripts/timing_classes.py build/signoff/NAME [--rst]
+"""
+import collections
+import pathlib
+import sys
+
+
+def unit(pin):
+    """The instance at the top of a pin's path, or the port's name."""
+    name = pin.split("/")[0]
+    return name.split(".")[0] if "." in name else name
+
+
+def main():
+    args = [a for a in sys.argv[1:] if not a.startswith("--")]
+    if len(args) != 1:
+        sys.exit(__doc__)
+    rst = "--rst" in sys.argv
+    tables = sorted(pathlib.Path(args[0]).glob("timing/*/*/sta.tsv"))
+    if not tables:
+        sys.exit(f"timing_classes: no timing/MODE/CORNER/sta.tsv under {args[0]}")
+    lines = []
+    for table in tables:
+        mode, corner = table.parent.parent.name, table.parent.name
+        classes = collections.defaultdict(list)
+        rows = 0
+        for line in table.read_text().splitlines():
+            field = line.split("\t")
+            if field[0] != "slack":
+                continue
+            if len(field) != 7:
+                sys.exit(f"timing_classes: unparsed slack row in {table}: {line}")
+            rows += 1
+            _, kind, check, _, slack, end, start = field
+            slack = float(slack)
+            if slack < 0:
+                classes[(check, unit(start), unit(end))].append((slack, start, end))
+        if rows == 0:
+            sys.exit(f"timing_classes: no slack rows in {table}")
+        failing = sum(len(v) for v in classes.values())
+        lines.append((mode, corner, rows, failing, classes))
+    for mode, corner, rows, failing, classes in lines:
+        title = f"{mode} {corner}: {failing} of {rows} endpoint checks below zero"
+        if rst:
+            print(title)
+            print("-" * len(title))
+            print()
+            if not classes:
+                print("None.")
+                print()
+                continue
+            print(".. list-table::")
+            print("   :header-rows: 1")
+            print()
+            print("   * - check\n     - from\n     - to\n     - endpoints\n     - worst slack (ns)\n     - worst path")
+            for key, items in sorted(classes.items(), key=lambda kv: min(kv[1])[0]):
+                worst = min(items)
+                print(f"   * - {key[0]}\n     - {key[1]}\n     - {key[2]}\n     - {len(items)}\n"
+                      f"     - {worst[0]:+.3f}\n     - ``{worst[1]}`` to ``{worst[2]}``")
+            print()
+        else:
+            print(title)
+            for key, items in sorted(classes.items(), key=lambda kv: min(kv[1])[0]):
+                worst = min(items)
+                print(f"  {key[0]:9s} {key[1]:22s} -> {key[2]:22s} {len(items):5d}  {worst[0]:+.3f}  {worst[1]} -> {worst[2]}")
+
+
+if __name__ == "__main__":
+    main()
