@@ -1,11 +1,12 @@
-run,commit,streams,stage,setup_wns_ns,setup_tns_ns,clk_link_wns_ns,clk_fabric_wns_ns,hold_wns_ns,overflow,drc,cells,cell_area_um2,utilization_pct,record
-r01a,02d6a58,1,place,2.214,0.00,4.343,4.544,0.070,,,22819,310388,48.2,r01_trial_placement.rst
-r01b,02d6a58,2,place,1.771,0.00,4.301,4.378,0.053,,,25585,334233,48.6,r01_trial_placement.rst
-r01c,02d6a58,3,place,1.632,0.00,4.035,4.454,0.058,,,27173,351633,48.9,r01_trial_placement.rst
-r02,10a9122+,3,signoff,0.475,0.00,,,0.063,0,1,30676,389452,49.4,r02_first_routed.rst
-r03,476c3b6,3,signoff,1.776,0.00,,,0.086,0,0,30009,388080,49.3,r03_second_routed.rst
-r04,a14f6f6,3,signoff,0.400,0.00,,,0.058,0,1,30013,385744,49.3,r04_signoff.rst
-r05,0555451,3,signoff,1.713,0.00,,,0.081,0,0,29652,383908,48.2,r05_signoff_pass.rst
-r06,0e52cd3,3,signoff,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r06_base_closure.rst
-r07,788ffc7,3,signoff eco,0.800,0.00,,,0.063,0,0,31605,400190,48.5,r07_eco.rst
-r08,b6ec889,3,release,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r08_release.rst
+run,level,commit,streams,stage,setup_wns_ns,setup_tns_ns,clk_link_wns_ns,clk_fabric_wns_ns,hold_wns_ns,overflow,drc,cells,cell_area_um2,utilization_pct,record
+r01a,usb3_video,02d6a58,1,place,2.214,0.00,4.343,4.544,0.070,,,22819,310388,48.2,r01_trial_placement.rst
+r01b,usb3_video,02d6a58,2,place,1.771,0.00,4.301,4.378,0.053,,,25585,334233,48.6,r01_trial_placement.rst
+r01c,usb3_video,02d6a58,3,place,1.632,0.00,4.035,4.454,0.058,,,27173,351633,48.9,r01_trial_placement.rst
+r02,usb3_video,10a9122+,3,signoff,0.475,0.00,,,0.063,0,1,30676,389452,49.4,r02_first_routed.rst
+r03,usb3_video,476c3b6,3,signoff,1.776,0.00,,,0.086,0,0,30009,388080,49.3,r03_second_routed.rst
+r04,usb3_video,a14f6f6,3,signoff,0.400,0.00,,,0.058,0,1,30013,385744,49.3,r04_signoff.rst
+r05,usb3_video,0555451,3,signoff,1.713,0.00,,,0.081,0,0,29652,383908,48.2,r05_signoff_pass.rst
+r06,usb3_video,0e52cd3,3,signoff,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r06_base_closure.rst
+r07,usb3_video_eco,788ffc7,3,signoff eco,0.800,0.00,,,0.063,0,0,31605,400190,48.5,r07_eco.rst
+r08,usb3_video,b6ec889,3,release,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r08_release.rst
+r09,usb3_video_100,0e52cd3,3,timing read at 10 ns,-1.858,-132.2,,,0.037,,,,,,r09_grade_read.rst
