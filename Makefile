@@ -232,9 +232,6 @@ clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/gpl $(BUILD)/stitch $(BUILD)/place \
 	    $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/place.png
 
-include signoff.mk
-include eco.mk
-
 # 100 MHZ SPEED GRADE
 # The grade is built from the same sources in its own folder, with the core period of its
 # design file: make grade-TARGET runs TARGET for it (grade-final, grade-handoff and so on).
@@ -243,3 +240,7 @@ GRADE_VARS  := BUILD=$(GRADE_BUILD) DESIGN_FILE=designs/usb3_video_100.json VIEW
 
 grade-%:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+include signoff.mk
+include eco.mk
+

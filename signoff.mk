@@ -1,9 +1,10 @@
 # SIGN-OFF, MODELS AND CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG := signoff/usb3_video.toml
+GRADE_CONFIG   := signoff/usb3_video_100.toml
 FINAL_NETLIST  := $(BUILD)/final/$(DESIGN_TOP).v
 OWN_CHECKS     := $(BUILD)/own_checks
 
-.PHONY: model bench ci ci-early signoff own-checks own-checks-fail
+.PHONY: model bench ci ci-early ci-grade signoff own-checks own-checks-fail
 
 # The replay models run outside CI (about three minutes together).
 model:
@@ -22,19 +23,31 @@ ci: views
 	$(MAKE) check-place check-floorplan-fails eco-pins-fails
 	$(MAKE) equiv
 	$(MAKE) ci-early
+	$(MAKE) ci-grade
 
-# Both revisions from their sources to GDS and hand-off views, each judged by a whole release
-# run of sign-off, then the project's own checks of each. Every step runs even when one before
-# it fails, and the target fails if any did.
+# The speed grade's bench at its own core period, then its layout through global placement and
+# scan stitching, with its constraints and taps judged on the stitched DEF.
+ci-grade:
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff/bench
+	$(MAKE) $(GRADE_VARS) gpl
+	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/stitch/$(DESIGN_TOP).def --out $(GRADE_BUILD)/signoff/early
+
+# The base revision, its ECO revision and the 100 MHz grade from their sources to GDS and
+# hand-off views, each judged by a whole release run of sign-off, one at a time, then the
+# project's own checks of each. Every step runs even when one before it fails, and the target
+# fails if any did.
 ECO_SIGNOFF_CONFIG := signoff/usb3_video_eco.toml
 
 signoff: final handoff
 	$(MAKE) eco-final eco-handoff
+	$(MAKE) $(GRADE_VARS) final handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --release || failed="$$failed base"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release || failed="$$failed eco"; \
+	signoff run $(GRADE_CONFIG) --release || failed="$$failed grade"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) $(GRADE_VARS) own-checks || failed="$$failed grade-own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
