@@ -29,6 +29,7 @@ module burst_scheduler
   input  logic                        launch_ready,
   input  logic [NUM_STREAMS-1:0]      launch_ready_stream,  // no header of the stream waiting
   input  logic [NUM_STREAMS-1:0]      erdy_lost,            // emptied from the header queue by a link reset
+  input  logic [NUM_STREAMS-1:0]      eob_lost,             // data packet with EOB emptied likewise
   output logic [1:0]                  launch_kind,
   output logic [1:0]                  launch_stream,
   output logic [4:0]                  launch_seq,
@@ -218,7 +219,7 @@ module burst_scheduler
       send_d[s]       = send_q[s];
       credit_d[s]     = credit_q[s];
       halted_d[s]     = halted_q[s];
-      erdy_owed_d[s]  = erdy_owed_q[s] | erdy_lost[s];
+      erdy_owed_d[s]  = (erdy_owed_q[s] | erdy_lost[s]) & ~eob_lost[s];
       nrdy_due_d[s]   = nrdy_due_q[s];
       stall_due_d[s]  = stall_due_q[s];
       line_bank_d[s]  = line_bank_q[s];

@@ -11,6 +11,7 @@ module tx_packetizer #(
   output logic                        launch_ready,
   output logic [NUM_STREAMS-1:0]      launch_ready_stream,
   output logic [NUM_STREAMS-1:0]      erdy_lost,
+  output logic [NUM_STREAMS-1:0]      eob_lost,
   input  logic [1:0]                  launch_kind,
   input  logic [1:0]                  launch_stream,
   input  logic [4:0]                  launch_seq,
@@ -210,11 +211,14 @@ module tx_packetizer #(
   // the link side has not yet taken, as the core side sees it.
   logic [3:0][1:0]        shadow_stream;
   logic [3:0]             shadow_erdy;
+  logic [3:0]             shadow_eob;
   logic [1:0]             shadow_write;
   logic [NUM_STREAMS-1:0] header_held;
   logic [NUM_STREAMS-1:0] header_waiting;
   logic [NUM_STREAMS-1:0] erdy_held;
   logic [NUM_STREAMS-1:0] erdy_waiting;
+  logic [NUM_STREAMS-1:0] eob_held;
+  logic [NUM_STREAMS-1:0] eob_waiting;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -230,6 +234,7 @@ module tx_packetizer #(
     if (hq_wr_valid && hq_wr_ready) begin
       shadow_stream[shadow_write] <= entry_stream;
       shadow_erdy[shadow_write]   <= queue_entry.fields.kind == KIND_ERDY;
+      shadow_eob[shadow_write]    <= queue_entry.fields.eob;
     end
   end
 
@@ -241,16 +246,21 @@ module tx_packetizer #(
                          || (crc_valid && entry_stream == 2'(stream));
       erdy_held[stream]   = (header_valid && header_stream == 2'(stream) && header_fields.kind == KIND_ERDY)
                          || (crc_valid && entry_stream == 2'(stream) && queue_entry.fields.kind == KIND_ERDY);
+      eob_held[stream]    = (header_valid && header_stream == 2'(stream) && header_fields.eob)
+                         || (crc_valid && entry_stream == 2'(stream) && queue_entry.fields.eob);
       for (int age = 0; age < 4; age++) begin
         index = shadow_write - 2'd1 - 2'(age);
         if (3'(age) < hq_wr_level && shadow_stream[index] == 2'(stream)) begin
           header_held[stream] = 1'b1;
           erdy_held[stream]   = erdy_held[stream] | shadow_erdy[index];
+          eob_held[stream]    = eob_held[stream] | shadow_eob[index];
         end
       end
       header_waiting[stream] = header_held[stream] || (launch_fire && launch_stream == 2'(stream));
       erdy_waiting[stream]   = erdy_held[stream]
                             || (launch_fire && launch_stream == 2'(stream) && launch_kind == KIND_ERDY);
+      eob_waiting[stream]    = eob_held[stream]
+                            || (launch_fire && launch_stream == 2'(stream) && launch_eob);
     end
   end
 
@@ -271,6 +281,25 @@ module tx_packetizer #(
   end
 
   assign erdy_lost = flush ? erdy_queued : '0;
+
+  // EOB LOST TO A LINK RESET
+  // A data packet with EOB whose header is still waiting never reached the host, so
+  // its stream is not in flow control. A full packet lasts far longer than the read
+  // pointer's synchronization, so a header that the core still sees waiting always
+  // belongs to a packet that was cut or never started.
+  logic [NUM_STREAMS-1:0] eob_queued;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      eob_queued <= '0;
+    end else if (flush) begin
+      eob_queued <= '0;
+    end else begin
+      eob_queued <= eob_waiting;
+    end
+  end
+
+  assign eob_lost = flush ? eob_queued : '0;
 
   // The bits are registered from this cycle's state, so they miss a launch that
   // fires in the next cycle. The scheduler leaves out the stream of its own

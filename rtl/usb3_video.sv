@@ -439,6 +439,7 @@ module usb3_video
   logic [10:0] launch_bytes;
   logic        launch_eob;
   logic [NUM_STREAMS-1:0] erdy_lost;
+  logic [NUM_STREAMS-1:0] eob_lost;
   logic        ack_drop_valid;
   logic [1:0]  ack_drop_stream;
 
@@ -461,6 +462,7 @@ module usb3_video
     .launch_ready       (launch_ready),
     .launch_ready_stream (launch_ready_stream),
     .erdy_lost          (erdy_lost),
+    .eob_lost           (eob_lost),
     .launch_kind        (launch_kind),
     .launch_stream      (launch_stream),
     .launch_seq         (launch_seq),
@@ -548,6 +550,7 @@ module usb3_video
     .launch_ready       (launch_ready),
     .launch_ready_stream (launch_ready_stream),
     .erdy_lost          (erdy_lost),
+    .eob_lost           (eob_lost),
     .launch_kind        (launch_kind),
     .launch_stream      (launch_stream),
     .launch_seq         (launch_seq),
