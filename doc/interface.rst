@@ -444,6 +444,9 @@ Layer", for bulk IN endpoints. The rules seen at the ports are these:
   It sends it once the link domain is out of reset, under the conditions
   above (something ready to send, or halted), unless an ACK that grants
   credit comes first. Resets gives the exact window.
+* A data packet with EOB that a link reset empties from the header queue,
+  or that is still on its way to it, was never sent, so it leaves no ERDY
+  owed. The stream waits for the host's next ACK (see Resets).
 * Lines leave in the order in which they became complete, per stream. The
   packets of two streams may interleave on the link, and a transaction packet
   of one stream may go out between two data packets of the other.
@@ -805,7 +808,7 @@ transfer.
      - no effect
    * - ``ltx_``
      - An open packet is closed with the abort word, then ``ltx_valid`` stays low. Queued headers and payload words are dropped.
-     - ``ltx_valid`` low at once, and an open packet is cut without a closing word. Packets launched but not sent are lost, and the host's retry brings them again. An ERDY not yet taken from the header queue is sent again after the reset.
+     - ``ltx_valid`` low at once, and an open packet is cut without a closing word. Packets launched but not sent are lost, and the host's retry brings them again. An ERDY not yet taken from the header queue is sent again after the reset, and a data packet with EOB not yet taken leaves no ERDY owed.
      - no effect
    * - ``lrx_``
      - ``lrx_ready`` low from at most 3 link cycles after assertion. The receive FIFO is emptied.
@@ -840,6 +843,15 @@ word 1 accepted 70 ns or more before                       not sent again
 
 The 70 ns are one ``clk_link`` cycle for the queue and four ``clk_core``
 cycles for the pointer's synchronizer and the core's register.
+
+A data packet with EOB follows the same read pointer. If its header is
+still in the header queue, or on its way to it, when ``rst_link_n`` is
+asserted, the host never received the EOB, and the stream owes no ERDY for
+it. The core can count a header as waiting up to 70 ns after its word 1 was
+accepted, but a 1,024-byte packet takes at least 131 link cycles, so such a
+packet was cut in any case. A packet whose header was taken earlier and
+whose payload the reset cuts still leaves ERDY owed, and that ERDY can reach
+a host that is not in flow control.
 
 After a core reset all streams are halted and disabled, every stream owes
 ERDY (see Flow control), all banks are free and the counters are 0. After a

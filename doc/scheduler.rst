@@ -84,6 +84,9 @@ All ports are on ``clk_core``. Pulses last one cycle.
    * - ``erdy_lost``
      - in
      - one bit per stream, a pulse from the packetizer: a link reset emptied the header queue while the stream's ERDY was in it or on its way to it
+   * - ``eob_lost``
+     - in
+     - one bit per stream, a pulse in the same cycle: the header emptied was the stream's data packet with EOB
 
 The launch outputs are registers. A stream is granted only while its bit of
 ``launch_ready_stream`` is set and it is not the stream in the launch
@@ -131,7 +134,7 @@ Per-stream state
    * - ERDY owed
      - 1
      - 1
-     - NRDY or a packet with EOB was sent, the core was reset, or a link reset lost the ERDY, and no ERDY since
+     - NRDY or a packet with EOB was sent, the core was reset, or a link reset lost the ERDY, and no ERDY since. A link reset that loses the packet with EOB clears it
    * - NRDY due, STALL due
      - 1 each
      - 0
@@ -225,7 +228,7 @@ Merge of both in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Within one cycle the scheduler applies, in this order: the release of one
-queued bank, a lost ERDY, the ACK, the choice of stream, the launch, the line done, then
+queued bank, a lost ERDY or packet with EOB, the ACK, the choice of stream, the launch, the line done, then
 clear-halt and disable. The choice and the launch see the state after the
 ACK. Only streams with their ``launch_ready_stream`` bit set and not in the
 launch register take part. Among them the stream of this cycle's ACK goes
@@ -285,6 +288,16 @@ held empty, and the ERDY then goes out under the usual conditions. An ERDY
 that the link side took within the read pointer's synchronization delay
 before the reset is sent a second time, which a host that saw the reset
 ignores.
+
+A data packet with EOB is tracked the same way. When a link reset empties
+the header queue while the packet's header is in it or on its way to it,
+the packetizer pulses ``eob_lost`` for the stream and the scheduler clears
+its ERDY owed, because the host never received the EOB and is not in flow
+control. The credit stays 0 until the host's next ACK, normally the retry
+after the reset, which sends the packet again. A full packet lasts at least
+131 link cycles, far longer than the pointer's synchronization, so a header
+that the core still counts as waiting always belongs to a packet that was
+cut or never started.
 
 STALL, core reset and clear-halt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
