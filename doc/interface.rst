@@ -34,6 +34,9 @@ port              direction  width  meaning
 ``rst_fabric_n``  in         1      AHB-Lite bus reset, active low
 ================  =========  =====  =======================================
 
+The 100 MHz speed grade runs ``clk_core`` at 10.0 ns and is otherwise the
+same. Limits counted in core cycles hold in both grades.
+
 The three clocks are asynchronous to each other. All resets are asserted
 asynchronously. ``rst_core_n`` and ``rst_link_n`` are released through a
 two-flop synchronizer in their own domain. ``rst_fabric_n`` must be released
@@ -842,7 +845,8 @@ word 1 accepted 70 ns or more before                       not sent again
 =========================================================  ====================
 
 The 70 ns are one ``clk_link`` cycle for the queue and four ``clk_core``
-cycles for the pointer's synchronizer and the core's register.
+cycles at 79 MHz for the pointer's synchronizer and the core's register. At
+100 MHz the same cycles take 56 ns, inside the same bound.
 
 A data packet with EOB follows the same read pointer. If its header is
 still in the header queue, or on its way to it, when ``rst_link_n`` is
@@ -879,9 +883,11 @@ reset             seen by                            minimum  clk_core   clk_lin
                   toggles)
 ================  =================================  =======  =========  ========  ==========
 
-For ``rst_fabric_n`` four core cycles (50.6 ns) are needed, which rounds up
-to three fabric cycles because the reset is released in step with
-``clk_fabric``. The same lengths hold when resets overlap.
+The core cycles are those of the 79 MHz grade; at 100 MHz the 80 ns are
+eight core cycles. For ``rst_fabric_n`` four core cycles (50.6 ns, or 40 ns
+at 100 MHz) are needed, which rounds up to three fabric cycles because the
+reset is released in step with ``clk_fabric``. The same lengths hold when
+resets overlap.
 
 First transfer after release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
