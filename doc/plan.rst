@@ -632,3 +632,112 @@ clock leaf and scan chain, and the result is proved equivalent to the frozen
 netlist. The base floorplan already keeps that stretch of the north edge free
 and puts the pixel input registers in the north-west corner, so the ECO moves
 the ``pix_`` pins, reroutes their nets and resizes or adds buffers.
+
+
+Speed grade at 100 MHz
+----------------------
+
+The grade is the base revision with ``clk_core`` at 10.0 ns (100 MHz) and
+0.30 ns of setup uncertainty, 3% of the period like every other clock. It
+is its own level, ``usb3_video_100``, with its own design file
+(``designs/usb3_video_100.json``), whose clocks the constraints read, and
+its own build folder (``make grade-TARGET`` builds in ``build/g100``). The
+RTL, pin table, port budgets, outline, macros, layers, modes and scan are
+the base's, and so are the flow's scripts and settings.
+
+Budget at 10 ns
+~~~~~~~~~~~~~~~
+
+The released base, timed at 10 ns before any change (run r09), missed on
+674 endpoint checks, all at ss in the functional mode:
+
+=========================================  ===========  ===========
+class                                      r09          grade (r10)
+=========================================  ===========  ===========
+``rst_link_n`` to the fabric's reset       -1.858 ns    +6.882 ns
+synchronizer
+``rst_link_n`` to ``u_link_reset``         -1.073 ns    +3.959 ns
+(recovery)
+burst scheduler, tables and head to        -0.589 ns    +0.585 ns
+``launch_nump`` and ``credit_q``
+line writer, ``skid_count`` to             -0.577 ns    +0.531 ns
+``bank_state``
+receive parser to scheduler (490           -0.391 ns    +0.682 ns
+endpoints)
+receive FIFO read data to ``ack_valid``    -0.323 ns    +0.851 ns
+read-pointer synchronizer to               -0.068 ns    +0.549 ns
+``in_flight``
+``core_address`` to ``ack_drops``          +0.122 ns    +0.664 ns
+``rst_core_n`` recovery                    +0.762 ns    +0.662 ns
+``scan_in`` in the functional mode         +0.652 ns    +1.185 ns
+SRAM read data to the output register      +2.047 ns    +1.889 ns
+=========================================  ===========  ===========
+
+The logic classes were not set by the RTL. At 12.658 ns synthesis met the
+clock by its own estimate with 0.02 ns to spare and traded the rest for
+area, so the scheduler's sums became ripple chains of full adders (seven on
+the worst path, 0.7 to 1.4 ns each at ss). Synthesized at 10.0 ns, the same
+RTL takes 221 more cells (22,481 against 22,260) and 0.04% more area, and
+every class passes after layout with no other change. No pipeline stage,
+loop restructuring or register on the decoded acknowledgment was needed, so
+``ack_to_header_cycles`` stays at 4 of 10 core cycles (run r10's own
+check), and the credit and sequence update stays in one cycle.
+
+Reset-port bounds
+~~~~~~~~~~~~~~~~~
+
+Every crossing between registers keeps the bound of one period of the
+faster clock of the mode (``crossing_bound``): the Gray pointers, the FIFO
+words behind them, the register handshake and its held data, the interrupt
+toggles, and each domain's synchronized reset into the other domains. The
+two asynchronous reset ports had the same bound, which at 10 ns is shorter
+than ``rst_link_n``'s own input delay of 8.0 ns plus the path.
+
+A reset port's bound follows from what the reset must do. Assertion is
+asynchronous and clears the flops at once, and the minimum reset length,
+four cycles of the slowest clock that must see it, covers its latency. The
+release must reach each synchronizer within one period of that
+synchronizer's own clock, so that the synchronizer sees it within the three
+cycles that the minimum length counts. Each reset port is therefore bounded
+to each synchronizer that it reaches by that synchronizer's period:
+
+===============  ======================================  ==============  ==========================
+port             synchronizer                            clock           bound
+===============  ======================================  ==============  ==========================
+``rst_core_n``   ``u_core_reset``                        ``clk_core``    12.658 ns (base), 10.0 ns
+``rst_core_n``   ``u_register_crossing.u_reset_sync``    ``clk_fabric``  20.0 ns
+``rst_link_n``   ``u_link_reset``                        ``clk_link``    16.0 ns
+``rst_link_n``   ``u_register_crossing.u_reset_sync``    ``clk_fabric``  20.0 ns
+===============  ======================================  ==============  ==========================
+
+The same rule holds in both grades, so the base's constraints changed with
+it, and the base and its ECO revision were rebuilt and signed off again. In
+scan shift every clock runs at 40 ns, which bounds every crossing and
+reset port.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan, scan stitching, clock tree and repair of the grade run the
+base's scripts with the base's settings. No 100 MHz report gave a reason to
+change them: the grade's first layout passed every class with +0.44 ns of
+setup slack at sign-off (r10), a clock insertion of 3.05 ns and a skew of
+0.146 ns at ss.
+
+The AHB-Lite register block is not fenced near its pins in either grade.
+Its fabric-side registers feed the held address and write data into the
+core side's decode, whose configuration registers lie along the whole
+strip, and those paths are bounded by one core period. In the release
+layout the logic cones of the block's registers reached 2,837 core-side
+register inputs at a mean of 1.88 mm from the west edge, against about 500
+port pins at 4.04 to 4.20 mm, so the placer, which is driven by wire
+length where slack is ample, put most of the block's registers at 2.46 to
+2.95 mm (``scripts/unit_pull.tcl``). ``rst_fabric_n`` is also joined with
+``scan_mode``, whose pin is at the strip's west end, before it fans out.
+The reset's path to ``u_ahb_registers.irq_status`` is therefore long and
+repeated: 6.39 ns at ss through the gate and 25 buffers, the port's input
+buffer included, in the release layout (``scripts/report_path.tcl``). Its
+recovery check has 20 ns and passes with +3.02 ns, and a fence at the pins
+would move the length onto the core-bounded crossing paths instead. In the
+grade most of the block lies at 2.94 to 4.17 mm, and the same path takes
+4.12 ns through the gate and 15 buffers, with +5.42 ns of slack (r10).

@@ -10,3 +10,4 @@ r06,usb3_video,0e52cd3,3,signoff,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r06_ba
 r07,usb3_video_eco,788ffc7,3,signoff eco,0.800,0.00,,,0.063,0,0,31605,400190,48.5,r07_eco.rst
 r08,usb3_video,b6ec889,3,release,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r08_release.rst
 r09,usb3_video_100,0e52cd3,3,timing read at 10 ns,-1.858,-132.2,,,0.037,,,,,,r09_grade_read.rst
+r10,usb3_video_100,fd8afbb,3,signoff,0.441,0.00,,,0.078,0,0,31484,,,r10_grade_first.rst
