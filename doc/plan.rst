@@ -652,36 +652,43 @@ The released base, timed at 10 ns before any change (run r09), missed on
 674 endpoint checks, all at ss in the functional mode:
 
 =========================================  ===========  ===========
-class                                      r09          grade (r10)
+class                                      r09          grade (r11)
 =========================================  ===========  ===========
-``rst_link_n`` to the fabric's reset       -1.858 ns    +6.882 ns
+``rst_link_n`` to the fabric's reset       -1.858 ns    +6.687 ns
 synchronizer
-``rst_link_n`` to ``u_link_reset``         -1.073 ns    +3.959 ns
+``rst_link_n`` to ``u_link_reset``         -1.073 ns    +4.092 ns
 (recovery)
-burst scheduler, tables and head to        -0.589 ns    +0.585 ns
+burst scheduler, tables and head to        -0.589 ns    +0.597 ns
 ``launch_nump`` and ``credit_q``
-line writer, ``skid_count`` to             -0.577 ns    +0.531 ns
+line writer, ``skid_count`` to             -0.577 ns    +0.950 ns
 ``bank_state``
-receive parser to scheduler (490           -0.391 ns    +0.682 ns
+receive parser to scheduler (490           -0.391 ns    +1.298 ns
 endpoints)
-receive FIFO read data to ``ack_valid``    -0.323 ns    +0.851 ns
-read-pointer synchronizer to               -0.068 ns    +0.549 ns
+receive FIFO read data to ``ack_valid``    -0.323 ns    +1.071 ns
+read-pointer synchronizer to               -0.068 ns    +1.192 ns
 ``in_flight``
-``core_address`` to ``ack_drops``          +0.122 ns    +0.664 ns
-``rst_core_n`` recovery                    +0.762 ns    +0.662 ns
-``scan_in`` in the functional mode         +0.652 ns    +1.185 ns
-SRAM read data to the output register      +2.047 ns    +1.889 ns
+``core_address`` to ``ack_drops``          +0.122 ns    +0.977 ns
+``rst_core_n`` to its synchronizers       +0.762 ns    +1.024 ns
+``scan_in`` in the functional mode         +0.652 ns    +0.816 ns
+SRAM read data to the output register      +2.047 ns    +1.132 ns
 =========================================  ===========  ===========
 
 The logic classes were not set by the RTL. At 12.658 ns synthesis met the
 clock by its own estimate with 0.02 ns to spare and traded the rest for
 area, so the scheduler's sums became ripple chains of full adders (seven on
 the worst path, 0.7 to 1.4 ns each at ss). Synthesized at 10.0 ns, the same
-RTL takes 221 more cells (22,481 against 22,260) and 0.04% more area, and
-every class passes after layout with no other change. No pipeline stage,
+RTL took 221 more cells (22,481 against 22,260) and 0.04% more area, and
+every class passed after layout with no other change (r10). No pipeline stage,
 loop restructuring or register on the decoded acknowledgment was needed, so
-``ack_to_header_cycles`` stays at 4 of 10 core cycles (run r10's own
-check), and the credit and sequence update stays in one cycle.
+``ack_to_header_cycles`` stays at 4 of 10 core cycles (the grade's own
+checks on r11), and the credit and sequence update stays in one cycle.
+
+The grade's bench at 10 ns found one fault of the RTL that the 79 MHz
+clock ratio had hidden: an ERDY owed for a data packet with EOB that a link
+reset had emptied from the header queue (review row W5, run r10). The fix
+is in the one RTL of every revision, so the base and its ECO revision were
+rebuilt with it and signed off again. The grade at r11 has 22,504
+synthesized cells.
 
 Reset-port bounds
 ~~~~~~~~~~~~~~~~~
@@ -720,24 +727,31 @@ Layout of the grade
 
 The floorplan, scan stitching, clock tree and repair of the grade run the
 base's scripts with the base's settings. No 100 MHz report gave a reason to
-change them: the grade's first layout passed every class with +0.44 ns of
-setup slack at sign-off (r10), a clock insertion of 3.05 ns and a skew of
-0.146 ns at ss.
+change them. The grade signed off at r11 with +0.597 ns of setup slack,
++0.086 ns of hold slack, and a core clock insertion of 3.145 ns with
+0.163 ns of skew at ss.
 
-The AHB-Lite register block is not fenced near its pins in either grade.
-Its fabric-side registers feed the held address and write data into the
-core side's decode, whose configuration registers lie along the whole
-strip, and those paths are bounded by one core period. In the release
-layout the logic cones of the block's registers reached 2,837 core-side
-register inputs at a mean of 1.88 mm from the west edge, against about 500
-port pins at 4.04 to 4.20 mm, so the placer, which is driven by wire
-length where slack is ample, put most of the block's registers at 2.46 to
-2.95 mm (``scripts/unit_pull.tcl``). ``rst_fabric_n`` is also joined with
+The AHB-Lite register block is not fenced near its pins in either grade,
+and the placer decides where it lies. Its registers feed the held address
+and write data into the core side's decode, whose configuration registers
+lie along the whole strip and are read by every stream. The logic cones of
+the block's 86 registers reach 2,837 core-side register inputs against
+about 500 port pins, and timing gives the placer no reason to favour the
+pins, because the fabric side has 20 ns. In the release layout the
+configuration registers sat at a mean of 1.88 mm from the west edge, and
+most of the block at 2.46 to 2.95 mm, against its pins at 4.04 to 4.20 mm
+(``scripts/unit_pull.tcl``). ``rst_fabric_n`` is also joined with
 ``scan_mode``, whose pin is at the strip's west end, before it fans out.
-The reset's path to ``u_ahb_registers.irq_status`` is therefore long and
-repeated: 6.39 ns at ss through the gate and 25 buffers, the port's input
-buffer included, in the release layout (``scripts/report_path.tcl``). Its
-recovery check has 20 ns and passes with +3.02 ns, and a fence at the pins
-would move the length onto the core-bounded crossing paths instead. In the
-grade most of the block lies at 2.94 to 4.17 mm, and the same path takes
-4.12 ns through the gate and 15 buffers, with +5.42 ns of slack (r10).
+Its path to ``u_ahb_registers.irq_status`` took 6.39 ns at ss through the
+gate and 25 buffers, the port's input buffer included
+(``scripts/report_path.tcl``), and passed recovery with +3.02 ns.
+
+The position is not stable from one netlist to the next. In the base
+rebuilt for this release (r12) all but the 17 write-data registers lie at
+3.94 to 4.19 mm, and in the grade (r11) all 86 lie at 4.02 to 4.19 mm,
+where the same reset path takes 1.60 ns through 4 buffers with +7.99 ns of
+slack. The grade keeps this placement without a fence. A fence at the pins
+would hold the block there in every build, but it would move the length
+onto the held-data paths into the core side, which are bounded by one core
+period, while the fabric side's recovery and setup checks pass with
+several nanoseconds wherever the block has landed.
