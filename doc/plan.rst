@@ -668,7 +668,7 @@ receive FIFO read data to ``ack_valid``    -0.323 ns    +1.071 ns
 read-pointer synchronizer to               -0.068 ns    +1.192 ns
 ``in_flight``
 ``core_address`` to ``ack_drops``          +0.122 ns    +0.977 ns
-``rst_core_n`` to its synchronizers       +0.762 ns    +1.024 ns
+``rst_core_n`` to its synchronizers        +0.762 ns    +1.024 ns
 ``scan_in`` in the functional mode         +0.652 ns    +0.816 ns
 SRAM read data to the output register      +2.047 ns    +1.132 ns
 =========================================  ===========  ===========
