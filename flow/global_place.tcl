@@ -6,6 +6,7 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+
 # PIXEL INPUT STAGE
 # The pixel input register, the skid buffer and their port buffers are kept in the north-west
 # corner beside the pix_ pins. The same registers serve the pixel bus when it moves to the
@@ -45,6 +46,34 @@ puts "PIXEL [llength $pixel_cells] cells in the north-west corner"
 # bank columns 1 and 2 came out over its routing capacity. At 0.45 the link registers spread
 # so far that the link tree's latency ate the bound on the rst_link_n crossing.
 global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
+
+# Timing-driven placement removed the port buffer of rst_fabric_n in one netlist and left the
+# port on a gate. Any input that reaches logic other than one buffer or inverter gets a buffer,
+# inside the core next to its pin, and the detailed placement legalizes it.
+set core [[ord::get_db_block] getCoreArea]
+set port_buffers 0
+foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    if {[string match clk_* $name]} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set first_load [[[lindex $loads 0] getInst] getMaster]
+    set buffered [regexp {__(buf|clkbuf|inv|clkinv)_} [$first_load getName]]
+    if {[llength $loads] == 1 && $buffered} continue
+    set pin [[[ord::get_db_block] findBTerm $name] getBBox]
+    lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] x0 y0 x1 y1
+    lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] cx0 cy0 cx1 cy1
+    set x [expr {min(max(($x0 + $x1) / 2, $cx0 + 2000), $cx1 - 2000) / double($dbu)}]
+    set y [expr {min(max(($y0 + $y1) / 2, $cy0 + 2000), $cy1 - 2000) / double($dbu)}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+        -load_pins [get_pins -of_objects [get_nets [string map {[ \\[ ] \\]} $name]] -filter "direction == input"] \
+        -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    puts "PORT $name buffered again"
+    incr port_buffers
+}
+puts "PORT $port_buffers inputs buffered after placement"
 
 estimate_parasitics -placement
 report_clock_slacks
