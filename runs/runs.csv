@@ -11,3 +11,5 @@ r07,usb3_video_eco,788ffc7,3,signoff eco,0.800,0.00,,,0.063,0,0,31605,400190,48.
 r08,usb3_video,b6ec889,3,release,0.800,0.00,,,0.037,0,0,31552,400049,48.5,r08_release.rst
 r09,usb3_video_100,0e52cd3,3,timing read at 10 ns,-1.858,-132.2,,,0.037,,,,,,r09_grade_read.rst
 r10,usb3_video_100,fd8afbb,3,signoff,0.441,0.00,,,0.078,0,0,31484,,,r10_grade_first.rst
+r11,usb3_video_100,eb424b9,3,signoff,0.597,0.00,,,0.086,0,0,31797,404760,48.6,r11_grade_signoff.rst
+r12,usb3_video,eb424b9,3,signoff,1.584,0.00,,,0.053,0,0,30970,399462,48.5,r12_base_rebuilt.rst
