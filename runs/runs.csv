@@ -13,3 +13,5 @@ r09,usb3_video_100,0e52cd3,3,timing read at 10 ns,-1.858,-132.2,,,0.037,,,,,,r09
 r10,usb3_video_100,fd8afbb,3,signoff,0.441,0.00,,,0.078,0,0,31484,,,r10_grade_first.rst
 r11,usb3_video_100,eb424b9,3,signoff,0.597,0.00,,,0.086,0,0,31797,404760,48.6,r11_grade_signoff.rst
 r12,usb3_video,eb424b9,3,signoff,1.584,0.00,,,0.053,0,0,30970,399462,48.5,r12_base_rebuilt.rst
+r13,usb3_video,f06a225,3,signoff partial,1.378,0.00,,,0.068,0,0,30627,,,r13_records.rst
+r13,usb3_video_eco,f06a225,3,signoff eco partial,1.377,0.00,,,0.068,0,0,30682,,,r13_records.rst
