@@ -13,7 +13,9 @@ a die of 4,816.20 by 1,204.08 um with a core of 4,795.96 by 1,175.04 um.
 Two revisions are delivered. The base revision (signed off in run r06) has
 the pins and budgets of the first plan. The ECO revision (run r07) moves the
 pixel pins and raises the pixel and link budgets for the late change, by a
-script on the base's routed database. The figures of record are in the
+script on the base's routed database. The 100 MHz speed grade
+(``usb3_video_100``) is the base revision with ``clk_core`` at 10.0 ns
+(see Speed grade at 100 MHz below). The figures of record are in the
 README's table.
 
 
@@ -278,3 +280,42 @@ through an SRAM rests on the macro's typical-only view, timed with a 10%
 derate at every corner, so those figures are estimates, as are the SRAM
 pin transitions and the power and IR figures that take each SRAM at
 6 mW.
+
+
+Speed grade at 100 MHz
+----------------------
+
+The grade has the base revision's function, RTL, outline, macros, pins and
+pin table (``handoff/usb3_video.pins.csv``), port budgets as shares of each
+clock's period, layers, supplies, scan chains and modes. Its layout is its
+own, built from the same scripts with ``clk_core`` at 10.0 ns, and its
+views are named ``usb3_video_100.*`` (``make grade-handoff`` builds them in
+``build/g100/handoff/``). The module and the LEF macro are still named
+``usb3_video``, so a top level instantiates one or the other grade's views,
+never both.
+
+What differs for the top level:
+
+=============================  ==========================  ==========================
+item                           base revision               100 MHz grade
+=============================  ==========================  ==========================
+``clk_core``                   79 MHz (12.658 ns), 0.380   100 MHz (10.0 ns), 0.300 ns
+                               ns setup uncertainty        setup uncertainty
+``pix_`` budget (40%)          5.06 ns outside             4.00 ns outside
+``rst_core_n``, ``scan_in``    50% of 12.658 ns            50% of 10.0 ns
+budgets (core chains)
+core clock insertion at ss     see the README's table      3.20 to 3.38 ns, 0.18 ns
+                                                           skew (r11)
+power, SRAMs at 6 mW           about 94 mW                 103.5 mW (r11), of which
+                                                           33.3 mW in the cells
+timing views                   ``usb3_video.*.lib``        ``usb3_video_100.*.lib``
+=============================  ==========================  ==========================
+
+The link and fabric clocks, their budgets and the reset rules are the same.
+The minimum reset lengths are the same in nanoseconds (80 ns for
+``rst_core_n`` and ``rst_link_n``), which is eight core cycles at 100 MHz.
+Each grade's constraints read the core period from the level's design file
+(``design.json`` for the 79 MHz revisions, ``designs/usb3_video_100.json``
+for the grade), so the hand-off SDC of each grade carries its own period.
+The figures through the SRAMs are estimates in both grades, as above.
+
