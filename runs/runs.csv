@@ -15,3 +15,6 @@ r11,usb3_video_100,eb424b9,3,signoff,0.597,0.00,,,0.086,0,0,31797,404760,48.6,r1
 r12,usb3_video,eb424b9,3,signoff,1.584,0.00,,,0.053,0,0,30970,399462,48.5,r12_base_rebuilt.rst
 r13,usb3_video,f06a225,3,signoff partial,1.378,0.00,,,0.068,0,0,30627,,,r13_records.rst
 r13,usb3_video_eco,f06a225,3,signoff eco partial,1.377,0.00,,,0.068,0,0,30682,,,r13_records.rst
+r14,usb3_video,7cb8776,3,release,1.377,0.00,,,0.068,0,0,30627,,,r14_release.rst
+r14,usb3_video_eco,7cb8776,3,release,1.377,0.00,,,0.068,0,0,30682,,,r14_release.rst
+r14,usb3_video_100,7cb8776,3,release,0.597,0.00,,,0.086,0,0,31797,,,r14_release.rst
