@@ -441,15 +441,29 @@ Layer", for bulk IN endpoints. The rules seen at the ports are these:
   asks again and gets STALL until firmware writes clear halt. Without this
   ERDY such a host would never ask again, because the halted stream sends
   nothing else.
-* An ERDY stays owed until the link side has taken it from the header
-  queue. If a link reset empties the header queue while a stream's ERDY is
-  still in it, or still on its way to it, the stream owes that ERDY again.
-  It sends it once the link domain is out of reset, under the conditions
-  above (something ready to send, or halted), unless an ACK that grants
-  credit comes first. Resets gives the exact window.
-* A data packet with EOB that a link reset empties from the header queue,
-  or that is still on its way to it, was never sent, so it leaves no ERDY
-  owed. The stream waits for the host's next ACK (see Resets).
+* A stream learns that the host has received its NRDY, its data packet with
+  EOB or its ERDY when the packet's last word is accepted at the link port:
+  ``ltx_valid``, ``ltx_ready`` and ``ltx_last`` high and ``ltx_abort`` low
+  at a ``clk_link`` edge. This is the only event that counts. The host's ACK
+  does not, because a host never acknowledges an NRDY and a link reset can
+  drop the ACK of an EOB packet in the receive FIFO. The header leaving the
+  header queue does not either, because a word that has left a FIFO can
+  still wait at the port while ``ltx_ready`` is low and be lost.
+* A link reset loses every packet whose last word was not accepted. For each
+  stream, the first of its NRDYs, data packets with EOB and ERDYs so lost
+  decides what the stream owes after the reset:
+
+  - a lost NRDY or data packet with EOB: the host never entered flow control
+    through it, and the stream owes no ERDY;
+  - a lost ERDY: the host is still in flow control, and the stream owes the
+    ERDY again, unless an ACK that granted credit to the stream, or a clear
+    halt, was taken after the ERDY was launched.
+
+  A stream with none of these lost keeps what it owed. It sends an ERDY owed
+  again once the link domain is out of reset, under the conditions above
+  (something ready to send, or halted), unless an ACK that grants credit
+  comes first. Resets gives the timing; no window remains in which the
+  stream guesses.
 * Lines leave in the order in which they became complete, per stream. The
   packets of two streams may interleave on the link, and a transaction packet
   of one stream may go out between two data packets of the other.
@@ -794,8 +808,14 @@ Resets
 ------
 
 A reset of one domain alone empties both sides of every crossing that it
-touches. While a domain is in reset, no port in front of it accepts a
-transfer.
+touches. The header queue, the payload FIFO and the receive FIFO each empty
+both their sides as soon as either side's reset is asserted, whatever their
+pointers hold, the wrap slot included: each side watches the other's reset
+through a synchronizer that the reset clears at once, so neither side ever
+sees the other's pointer jump, and no stale word is read after the reset.
+The one state that outlives a link reset is the count of packets accepted
+at the link port, which only ``rst_core_n`` clears (see below). While a
+domain is in reset, no port in front of it accepts a transfer.
 
 .. list-table::
    :header-rows: 1
@@ -811,7 +831,7 @@ transfer.
      - no effect
    * - ``ltx_``
      - An open packet is closed with the abort word, then ``ltx_valid`` stays low. Queued headers and payload words are dropped.
-     - ``ltx_valid`` low at once, and an open packet is cut without a closing word. Packets launched but not sent are lost, and the host's retry brings them again. An ERDY not yet taken from the header queue is sent again after the reset, and a data packet with EOB not yet taken leaves no ERDY owed.
+     - ``ltx_valid`` low at once, and an open packet is cut without a closing word. Packets launched but not sent are lost, and the host's retry brings them again. An NRDY, a data packet with EOB or an ERDY whose last word was not accepted on ``ltx`` is lost, and Flow control gives what its stream then owes.
      - no effect
    * - ``lrx_``
      - ``lrx_ready`` low from at most 3 link cycles after assertion. The receive FIFO is emptied.
@@ -827,35 +847,37 @@ transfer.
      - Low. IRQ_STATUS and IRQ_ENABLE are cleared.
 
 After a link reset alone the core keeps its windows and sequence numbers,
-and launches nothing while the link domain is in reset. A stream whose ERDY
-the reset emptied from the header queue owes it again (see Flow control).
-The link side keeps a header packet in the header queue until ``ltx`` has
-accepted its word 1 (``ltx_valid`` and ``ltx_ready`` high at a ``clk_link``
-edge), and takes it from the queue one ``clk_link`` cycle later. The core
-learns this through the queue's read pointer, synchronized into the core
-domain, so the outcome depends on how long before the assertion of
-``rst_link_n`` the ERDY's word 1 was accepted:
+and launches nothing while the link domain is in reset. The link side counts
+the packets whose last word ``ltx`` accepted (``ltx_valid``, ``ltx_ready``
+and ``ltx_last`` high and ``ltx_abort`` low at a ``clk_link`` edge) and
+reports the count to the core Gray-coded through a two-flop synchronizer.
+``rst_link_n`` does not clear the count (``rst_core_n`` does), and ``ltx``
+accepts nothing while the link domain is in reset, so the count that the
+core reads when it sees the link domain leave reset is final: it has not
+changed since ``rst_link_n`` was asserted, and the synchronizer has carried
+it for at least two core cycles. The core holds, for every header packet
+that it wrote into the header queue, the stream and whether it is an NRDY,
+a data packet with EOB or an ERDY, and compares them with the count:
 
-=========================================================  ====================
-ERDY when ``rst_link_n`` is asserted                       after the reset
-=========================================================  ====================
-launched, word 1 not yet accepted on ``ltx``               sent again
-word 1 accepted less than 70 ns before                     may be sent again
-word 1 accepted 70 ns or more before                       not sent again
-=========================================================  ====================
+=================================================================  ==========
+NRDY, data packet with EOB or ERDY when ``rst_link_n`` is asserted  counted
+=================================================================  ==========
+last word accepted on ``ltx`` at an earlier ``clk_link`` edge       received
+last word not accepted: header in the header queue or on its way    lost
+to it, payload in the payload FIFO, or the word waiting at the
+port with ``ltx_ready`` low
+=================================================================  ==========
 
-The 70 ns are one ``clk_link`` cycle for the queue and four ``clk_core``
-cycles at 79 MHz for the pointer's synchronizer and the core's register. At
-100 MHz the same cycles take 56 ns, inside the same bound.
-
-A data packet with EOB follows the same read pointer. If its header is
-still in the header queue, or on its way to it, when ``rst_link_n`` is
-asserted, the host never received the EOB, and the stream owes no ERDY for
-it. The core can count a header as waiting up to 70 ns after its word 1 was
-accepted, but a 1,024-byte packet takes at least 131 link cycles, so such a
-packet was cut in any case. A packet whose header was taken earlier and
-whose payload the reset cuts still leaves ERDY owed, and that ERDY can reach
-a host that is not in flow control.
+Flow control then gives what each stream owes. No packet that ended within
+the synchronizer's delay before the reset is guessed at. One instant is left
+open: ``rst_link_n`` is asserted asynchronously and clears ``ltx_valid`` at
+once, so if it falls within the setup time of the ``clk_link`` edge at which
+``ltx_ready`` is high and a last word is offered, the host and the count can
+see that edge differently. An NRDY or EOB that the host took but the count
+did not would then leave the host in flow control without its ERDY, and an
+ERDY counted the other way round would be sent twice. The link layer must
+therefore assert ``rst_link_n`` from a ``clk_link`` register, as the port
+budget of ``rst_link_n`` assumes, and the window is then closed.
 
 After a core reset all streams are halted and disabled, every stream owes
 ERDY (see Flow control), all banks are free and the counters are 0. After a
