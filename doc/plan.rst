@@ -73,6 +73,8 @@ each other, and only these paths cross:
   handshake, interrupt events as toggles
 * reset state: each domain's synchronized reset into the domains that must
   see it (``sync_2ff``), for the crossing flush and the STATUS bits
+* link to core: the count of packets whose last word the link port accepted
+  (4 bits), Gray-coded through a two-flop synchronizer
 
 ``rst_core_n`` and ``rst_link_n`` are released through ``reset_sync`` in
 their own domain. ``rst_fabric_n`` is the fabric's bus reset, already
@@ -571,6 +573,57 @@ One waiting header per stream still keeps a burst back to back, because the
 next data packet is launched as soon as the link side takes the current
 header, about 130 link cycles before it is needed. The read controller's
 descriptor queue has one entry per header queue entry.
+
+Packet ends at the port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream owes ERDY once the host is in flow control, and the host enters it
+only by receiving an NRDY or a data packet with EOB. The one event on our
+side that shows receipt is the acceptance of the packet's last word at the
+link port. The host's ACK cannot serve, because a host never acknowledges an
+NRDY and a link reset can drop the ACK of an EOB packet in the receive FIFO.
+The header queue's read pointer cannot serve either, because it moves when
+word 1 of the header is taken, and the payload and the last word can still
+be lost at the port while ``ltx_ready`` is low (faults F1 and F2 of release
+1.1, review rows L1 and L2).
+
+* The link side counts last words accepted at the port (``ltx_valid``,
+  ``ltx_ready`` and ``ltx_last`` high, ``ltx_abort`` low), 4 bits, binary
+  with a registered Gray copy (``u_link_transmit.end_gray``).
+* The count is not cleared by the link reset. It is cleared by the core
+  reset as the link domain sees it, through a ``sync_2ff`` that the core
+  reset clears at once, like each FIFO side watching the other's reset. The
+  core side's two synchronizer flops are cleared by the core reset alone.
+* The core keeps a tag for every header it writes into the header queue
+  (stream, and whether the packet is an NRDY, a data packet with EOB or an
+  ERDY) in an 8-entry table, with a 4-bit write count. The entries from the
+  synchronized end count up to the write count are the packets not yet
+  known to have ended.
+* A link reset empties the header queue and the payload FIFO, and ``ltx``
+  accepts nothing while the link domain is in reset, so the count stops
+  when ``rst_link_n`` is asserted. The core sees the link domain in reset
+  at once and its release two to three core cycles after ``rst_link_n``
+  rises, so when the core-side flush ends the synchronizer has carried the
+  stopped count for at least two core cycles and it is final. In that
+  cycle the core resolves the open tags. The first lost NRDY or EOB of a
+  stream clears its owed ERDY. A first lost ERDY sets it again, unless an
+  ACK that granted credit, or a clear halt, came after the ERDY's launch.
+  The table is then emptied.
+
+The table never holds more than 8 open tags. The core writes a header only
+while the queue's level, as its synchronized read pointer shows it, is
+below 4, so at most 4 written headers have not been seen taken. The link
+side starts a header only after the previous packet's last word has gone to
+the port, so at most one taken packet has not ended. A packet takes at
+least two link cycles, so at most two more end within the three core cycles
+that the end count's synchronizer lags. That is 7 at most, and the RTL
+asserts the bound of 8.
+
+The response path does not change. The scheduler's per-stream header ready
+still follows the header queue's level, so ``ack_to_header_cycles`` stays
+at 4 of 10, and the resolution adds no logic to the credit and sequence
+loop. The resolution cycle cannot launch, because the per-stream ready bits
+are registered from the flush.
 
 Receive FIFO
 ~~~~~~~~~~~~
