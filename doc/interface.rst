@@ -456,14 +456,24 @@ Layer", for bulk IN endpoints. The rules seen at the ports are these:
   - a lost NRDY or data packet with EOB: the host never entered flow control
     through it, and the stream owes no ERDY;
   - a lost ERDY: the host is still in flow control, and the stream owes the
-    ERDY again, unless an ACK that granted credit to the stream, or a clear
-    halt, was taken after the ERDY was launched.
+    ERDY again, unless a clear halt was taken after the ERDY was launched.
+    A clear halt in the cycle in which the core resolves the reset also
+    cancels it.
 
-  A stream with none of these lost keeps what it owed. It sends an ERDY owed
-  again once the link domain is out of reset, under the conditions above
-  (something ready to send, or halted), unless an ACK that grants credit
-  comes first. Resets gives the timing; no window remains in which the
-  stream guesses.
+  A stream with none of these lost keeps what it owed. A disabled stream is
+  resolved like an enabled one and keeps what it owes until it is enabled
+  again (see Enable and clear halt). It sends an ERDY owed again once the
+  link domain is out of reset, under the conditions above (something ready
+  to send, or halted), unless an ACK that grants credit comes first. Resets
+  gives the timing. No window remains in which the stream guesses.
+* A host may ask an endpoint in flow control again before it receives ERDY.
+  If it did so before a link reset that lost the stream's ERDY, the ERDY sent
+  again reaches a host that has already left flow control. This is the one
+  duplicate ERDY that is allowed, and the host ignores it because it is
+  already asking the endpoint. An ERDY is never missing: a host that
+  received an NRDY or a data packet with EOB always receives an ERDY later,
+  unless a clear halt or a core reset intervenes (a core reset leaves every
+  stream owing ERDY).
 * Lines leave in the order in which they became complete, per stream. The
   packets of two streams may interleave on the link, and a transaction packet
   of one stream may go out between two data packets of the other.
@@ -877,7 +887,16 @@ see that edge differently. An NRDY or EOB that the host took but the count
 did not would then leave the host in flow control without its ERDY, and an
 ERDY counted the other way round would be sent twice. The link layer must
 therefore assert ``rst_link_n`` from a ``clk_link`` register, as the port
-budget of ``rst_link_n`` assumes, and the window is then closed.
+budget of ``rst_link_n`` assumes, and the window is then closed. The link
+layer must also deliver, or retry until delivered, every packet whose last
+word ``ltx`` accepted, including across a link reset, because the core takes
+that acceptance as the host's receipt.
+
+A core reset alone closes an open packet and clears the count. A last word
+that waits at the port with ``ltx_ready`` low when the core reset is
+asserted is still offered, because ``ltx_valid`` is never withdrawn, but it
+is not counted when it is accepted, so the count and the core's table start
+again together.
 
 After a core reset all streams are halted and disabled, every stream owes
 ERDY (see Flow control), all banks are free and the counters are 0. After a

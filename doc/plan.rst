@@ -588,17 +588,27 @@ be lost at the port while ``ltx_ready`` is low (faults F1 and F2 of release
 1.1, review rows L1 and L2).
 
 * The link side counts last words accepted at the port (``ltx_valid``,
-  ``ltx_ready`` and ``ltx_last`` high, ``ltx_abort`` low), 4 bits, binary
-  with a registered Gray copy (``u_link_transmit.end_gray``).
+  ``ltx_ready`` and ``ltx_last`` high, ``ltx_abort`` low) in a 4-bit Gray
+  register (``u_link_transmit.end_gray``) that is incremented in Gray code.
+  Only one bit changes at an increment, so a link reset asserted close to
+  an edge leaves the old or the new count, never a torn one.
+* Every word in the port register or skid buffer when the core's flush
+  starts is marked not to be counted. A last word that waits with
+  ``ltx_ready`` low through a core reset is still offered, and is accepted
+  after the count's clear has been released, so without the mark the count
+  would run one ahead of the core's table for good.
 * The count is not cleared by the link reset. It is cleared by the core
   reset as the link domain sees it, through a ``sync_2ff`` that the core
   reset clears at once, like each FIFO side watching the other's reset. The
   core side's two synchronizer flops are cleared by the core reset alone.
-* The core keeps a tag for every header it writes into the header queue
-  (stream, and whether the packet is an NRDY, a data packet with EOB or an
-  ERDY) in an 8-entry table, with a 4-bit write count. The entries from the
-  synchronized end count up to the write count are the packets not yet
-  known to have ended.
+* The core writes a tag for every packet at its launch into the
+  packetizer (stream, and whether the packet is an NRDY, a data packet with
+  EOB or an ERDY) into an 8-entry table, with a 4-bit write count. The
+  scheduler changes the owed ERDY at that launch, so a header that a link
+  reset drops in the packetizer's two header stages, before the header
+  queue, must still leave an open tag. The entries from the synchronized
+  end count up to the write count are the packets not yet known to have
+  ended.
 * A link reset empties the header queue and the payload FIFO, and ``ltx``
   accepts nothing while the link domain is in reset, so the count stops
   when ``rst_link_n`` is asserted. The core sees the link domain in reset
@@ -606,13 +616,20 @@ be lost at the port while ``ltx_ready`` is low (faults F1 and F2 of release
   rises, so when the core-side flush ends the synchronizer has carried the
   stopped count for at least two core cycles and it is final. In that
   cycle the core resolves the open tags. The first lost NRDY or EOB of a
-  stream clears its owed ERDY. A first lost ERDY sets it again, unless an
-  ACK that granted credit, or a clear halt, came after the ERDY's launch.
-  The table is then emptied.
+  stream clears its owed ERDY. A first lost ERDY sets it again, unless a
+  clear halt came after the ERDY's launch or comes in this cycle. The table
+  is then emptied by loading the write count with the end count. The
+  packetizer accepts no launch in that cycle.
+* A credit-granting ACK after the ERDY's launch does not cancel it. The ACK
+  may have been sent for an earlier packet before the host received the EOB
+  packet, and the host is then still in flow control. The price is the one
+  duplicate ERDY that the specification allows, to a host that asked again
+  on its own before the reset.
 
-The table never holds more than 8 open tags. The core writes a header only
-while the queue's level, as its synchronized read pointer shows it, is
-below 4, so at most 4 written headers have not been seen taken. The link
+The table never holds more than 8 open tags. The packetizer accepts a
+launch only while the queue's level, as its synchronized read pointer shows
+it, plus its own two header stages is below 4, so at most 4 launched
+headers have not been seen taken. The link
 side starts a header only after the previous packet's last word has gone to
 the port, so at most one taken packet has not ended. A packet takes at
 least two link cycles, so at most two more end within the three core cycles
