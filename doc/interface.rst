@@ -449,16 +449,17 @@ Layer", for bulk IN endpoints. The rules seen at the ports are these:
   drop the ACK of an EOB packet in the receive FIFO. The header leaving the
   header queue does not either, because a word that has left a FIFO can
   still wait at the port while ``ltx_ready`` is low and be lost.
-* A link reset loses every packet whose last word was not accepted. For each
-  stream, the first of its NRDYs, data packets with EOB and ERDYs so lost
-  decides what the stream owes after the reset:
-
-  - a lost NRDY or data packet with EOB: the host never entered flow control
-    through it, and the stream owes no ERDY;
-  - a lost ERDY: the host is still in flow control, and the stream owes the
-    ERDY again, unless a clear halt was taken after the ERDY was launched.
-    A clear halt in the cycle in which the core resolves the reset also
-    cancels it.
+* A link reset loses every packet whose last word was not accepted. A
+  stream that lost an NRDY, a data packet with EOB or an ERDY owes ERDY
+  after the reset exactly when the host is in flow control as the packets
+  that reached it show. The last of the stream's NRDYs, data packets with
+  EOB and ERDYs whose last word was accepted decides: an NRDY or a data
+  packet with EOB leaves the host in flow control, an ERDY does not. A core
+  reset counts like an NRDY (the host may be in flow control), and a clear
+  halt like an ERDY, whichever came last. This covers a packet sent again
+  after a retry, whose first copy may have reached the host with EOB while
+  the copy sent again is lost. A clear halt in the cycle in which the core
+  resolves the reset cancels the ERDY too.
 
   A stream with none of these lost keeps what it owed. A disabled stream is
   resolved like an enabled one and keeps what it owes until it is enabled

@@ -615,22 +615,27 @@ be lost at the port while ``ltx_ready`` is low (faults F1 and F2 of release
   at once and its release two to three core cycles after ``rst_link_n``
   rises, so when the core-side flush ends the synchronizer has carried the
   stopped count for at least two core cycles and it is final. In that
-  cycle the core resolves the open tags. The first lost NRDY or EOB of a
-  stream clears its owed ERDY. A first lost ERDY sets it again, unless a
-  clear halt came after the ERDY's launch or comes in this cycle. The table
-  is then emptied by loading the write count with the end count. The
-  packetizer accepts no launch in that cycle.
-* A credit-granting ACK after the ERDY's launch does not cancel it. The ACK
-  may have been sent for an earlier packet before the host received the EOB
-  packet, and the host is then still in flow control. The price is the one
-  duplicate ERDY that the specification allows, to a host that asked again
-  on its own before the reset.
+  cycle the core resolves the open tags. Each stream keeps one bit of the
+  host's flow-control state as the ended packets show it: a tag of an
+  NRDY or EOB packet that ends sets it, an ERDY's clears it, a core reset
+  sets it and a clear halt clears it. A stream with an open NRDY, EOB or
+  ERDY tag at the resolution owes ERDY exactly when that bit is set. The
+  table is then emptied by loading the write count with the end count, and
+  the packetizer accepts no launch in that cycle.
+* The bit, not the first lost tag, decides, because a retry can leave two
+  copies of one sequence number in flight. The first copy can reach the
+  host with EOB and the copy sent again be lost, and the host is then in
+  flow control although the first lost tag is an EOB packet.
+* A credit-granting ACK does not change the bit. An ACK taken after an
+  ERDY's launch may have been sent for an earlier packet before the host
+  received an EOB packet, and the host is then still in flow control. The
+  price is the one duplicate ERDY that the specification allows, to a host
+  that asked again on its own before the reset.
 
 The table never holds more than 8 open tags. The packetizer accepts a
 launch only while the queue's level, as its synchronized read pointer shows
 it, plus its own two header stages is below 4, so at most 4 launched
-headers have not been seen taken. The link
-side starts a header only after the previous packet's last word has gone to
+headers have not been seen taken. The link side starts a header only after the previous packet's last word has gone to
 the port, so at most one taken packet has not ended. A packet takes at
 least two link cycles, so at most two more end within the three core cycles
 that the end count's synchronizer lags. That is 7 at most, and the RTL
