@@ -866,9 +866,9 @@ reports the count to the core Gray-coded through a two-flop synchronizer.
 accepts nothing while the link domain is in reset, so the count that the
 core reads when it sees the link domain leave reset is final: it has not
 changed since ``rst_link_n`` was asserted, and the synchronizer has carried
-it for at least two core cycles. The core holds, for every header packet
-that it wrote into the header queue, the stream and whether it is an NRDY,
-a data packet with EOB or an ERDY, and compares them with the count:
+it for at least two core cycles. The core holds, for every packet that it
+launched, the stream and whether it is an NRDY, a data packet with EOB or
+an ERDY, and compares them with the count:
 
 =================================================================  ==========
 NRDY, data packet with EOB or ERDY when ``rst_link_n`` is asserted  counted
