@@ -16,13 +16,14 @@ define layout_stage
 	STAGE=$(1) IN_FILE=$(2) STAGE_DIR=$(BUILD)/$(1) laypnr -exit flow/$(LAYOUT_SCRIPT_$(1)).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"; \
-	grep -E "^(FLOORPLAN|SCAN|PIXEL|PORT|SRAM|SLACK|ROUTE|LIMITS)" $(BUILD)/$(1)/$(1).log || true
+	grep -E "^(FLOORPLAN|SCAN|PIXEL|PORT|SPARE|SRAM|SLACK|ROUTE|LIMITS)" $(BUILD)/$(1)/$(1).log || true
 endef
 
 LAYOUT_SCRIPT_floorplan := floorplan
 LAYOUT_SCRIPT_scan      := scan_swap
 LAYOUT_SCRIPT_grid      := power_grid
 LAYOUT_SCRIPT_gpl       := global_place
+LAYOUT_SCRIPT_spares    := spare_cells
 LAYOUT_SCRIPT_stitch    := scan_stitch
 LAYOUT_SCRIPT_place     := detail_place
 LAYOUT_SCRIPT_cts       := clock_tree
