@@ -41,6 +41,7 @@ FLOORPLAN_DB  := $(BUILD)/floorplan/$(DESIGN_TOP).odb
 SCAN_DB       := $(BUILD)/scan/$(DESIGN_TOP).odb
 GRID_DB       := $(BUILD)/grid/$(DESIGN_TOP).odb
 GPL_DB        := $(BUILD)/gpl/$(DESIGN_TOP).odb
+SPARES_DB     := $(BUILD)/spares/$(DESIGN_TOP).odb
 STITCH_DB     := $(BUILD)/stitch/$(DESIGN_TOP).odb
 PLACE_DB      := $(BUILD)/place/$(DESIGN_TOP).odb
 PLACE_DEF     := $(BUILD)/place/$(DESIGN_TOP).def
@@ -51,7 +52,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: pin-tables views synth floorplan scan grid gpl place cts grt route final handoff handoff-commit picture check-place \
+.PHONY: pin-tables views synth floorplan scan grid gpl spares place cts grt route final handoff handoff-commit picture check-place \
         check-floorplan-fails clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
@@ -67,6 +68,7 @@ floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 grid: $(GRID_DB)
 gpl: $(STITCH_DB)
+spares: $(SPARES_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
@@ -102,8 +104,11 @@ $(GRID_DB): flow/power_grid.tcl flow/load.tcl $(SCAN_DB)
 $(GPL_DB): flow/global_place.tcl flow/load.tcl $(GRID_DB)
 	$(call layout_stage,gpl,$(GRID_DB))
 
-$(STITCH_DB): flow/scan_stitch.tcl flow/load.tcl $(GPL_DB)
-	$(call layout_stage,stitch,$(GPL_DB))
+$(SPARES_DB): flow/spare_cells.tcl flow/load.tcl $(GPL_DB)
+	$(call layout_stage,spares,$(GPL_DB))
+
+$(STITCH_DB): flow/scan_stitch.tcl flow/load.tcl $(SPARES_DB)
+	$(call layout_stage,stitch,$(SPARES_DB))
 
 $(PLACE_DB): flow/detail_place.tcl flow/load.tcl $(STITCH_DB)
 	$(call layout_stage,place,$(STITCH_DB))
@@ -229,7 +234,7 @@ check-floorplan-fails:
 	@grep -E "^FAIL pins: .*pix_tdata\[0\] on the north edge" $(BUILD)/tests/pixel_pin_on_north_edge.log
 
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/gpl $(BUILD)/stitch $(BUILD)/place \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/gpl $(BUILD)/spares $(BUILD)/stitch $(BUILD)/place \
 	    $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/place.png
 
 # 100 MHZ SPEED GRADE

@@ -20,6 +20,13 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 0.15
 
+# SPARE FLOPS
+# The spare flops are kept from repair once the tree stands. Global-route repair resized one
+# while they were left free.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # TAP ARRIVALS
 # The spread of each tap's clock pins, gated registers included, goes to the log.
 proc clock_pins_below {net} {

@@ -60,3 +60,30 @@ proc report_clock_slacks {} {
         puts $line
     }
 }
+
+# CLOCK DOMAINS
+# A flop's domain is the clock port found by walking back from its CLK pin through buffers,
+# inverters and clock gates.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {sdlclkp} $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}

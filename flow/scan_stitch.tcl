@@ -5,32 +5,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # CLOCK DOMAINS
-# A flop's domain is the clock port found by walking back from its CLK pin through buffers,
-# inverters and clock gates.
-proc clock_source {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} { return "" }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {sdlclkp} $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            return ""
-        }
-        if {$net eq "NULL"} { return "" }
-    }
-    return ""
-}
-
 proc driver_inst {net} {
     if {$net eq "NULL"} { return "" }
     foreach iterm [$net getITerms] {
@@ -193,6 +167,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set_max_fanout 24 [current_design]
 estimate_parasitics -placement
 repair_design
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 
 # New cells join the supplies by the rules of the power grid stage.

@@ -1,0 +1,495 @@
+source flow/load.tcl
+read_sdc constraints/func.sdc
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+
+proc um {value} { return [expr {$value / double($::dbu)}] }
+
+# SYNTHESIZED CELLS
+# Cells that the flow added (port and repair buffers, taps) do not count.
+set synthesized 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {[$inst getSourceType] in {TIMING DIST}} continue
+    incr synthesized
+}
+
+# OCCUPANCY
+# The core is cut into 20 um bins. A bin's density is the area of the cells whose centre lies
+# in it over its area outside the macros.
+set bin [expr {20 * $dbu}]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set columns [expr {int(ceil(([$core xMax] - $core_x0) / double($bin)))}]
+set rows    [expr {int(ceil(([$core yMax] - $core_y0) / double($bin)))}]
+for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+        set blocked($i,$j) 0.0
+        set used($i,$j) 0.0
+    }
+}
+
+proc bin_of {x y} {
+    set i [expr {min($::columns - 1, max(0, ($x - $::core_x0) / $::bin))}]
+    set j [expr {min($::rows - 1, max(0, ($y - $::core_y0) / $::bin))}]
+    return [list $i $j]
+}
+
+proc block_area {x0 y0 x1 y1} {
+    lassign [bin_of $x0 $y0] i0 j0
+    lassign [bin_of [expr {$x1 - 1}] [expr {$y1 - 1}]] i1 j1
+    for {set i $i0} {$i <= $i1} {incr i} {
+        for {set j $j0} {$j <= $j1} {incr j} {
+            set bx0 [expr {$::core_x0 + $i * $::bin}]
+            set by0 [expr {$::core_y0 + $j * $::bin}]
+            set width  [expr {min($x1, $bx0 + $::bin) - max($x0, $bx0)}]
+            set height [expr {min($y1, $by0 + $::bin) - max($y0, $by0)}]
+            if {$width > 0 && $height > 0} {
+                set ::blocked($i,$j) [expr {$::blocked($i,$j) + double($width) * $height}]
+            }
+        }
+    }
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+        set box [$inst getBBox]
+        block_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
+# LOGIC
+# The synthesized cells are the logic that a fix may need to reach, and so is every block pin
+# and every SRAM pin of port 0, since their buffers and drivers stand beside them once scan
+# stitching and detailed placement have added them. Port 1 is tied off. Buffers that repair
+# added count towards density alone. The control state is the burst scheduler's, the receive
+# parser's and the line writer's.
+set control_pattern {^(u_burst_scheduler|u_rx_parser|u_line_writer)\.}
+set logic_bins   {}
+set control_bins {}
+set points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [bin_of $x $y] i j
+    set used($i,$j) [expr {$used($i,$j) + double([$master getWidth]) * [$master getHeight]}]
+    if {[$inst getSourceType] in {TIMING DIST}} continue
+    dict set logic_bins "$i,$j" 1
+    lappend points $x $y
+    if {[regexp $control_pattern [$inst getName]]} {
+        dict set control_bins "$i,$j" 1
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set logic_bins [join [bin_of $x $y] ,] 1
+    lappend points $x $y
+}
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {![regexp {0(\[|$)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        dict set logic_bins [join [bin_of $x $y] ,] 1
+        lappend points $x $y
+    }
+}
+
+# CANDIDATE SITES
+# A cluster goes into a bin that is clear of the macros and no denser than the median logic
+# bin, so the channel's busiest rows are never used. The gaps west of the macros count, although
+# the placer keeps its logic out of them, since the SRAM pin drivers stand there.
+set densities {}
+dict for {key value} $logic_bins {
+    set free [expr {double($bin) * $bin - $blocked($key)}]
+    if {$free > 0.9 * $bin * $bin} { lappend densities [expr {$used($key) / $free}] }
+}
+set density_limit [lindex [lsort -real $densities] [expr {[llength $densities] / 2}]]
+set candidates {}
+for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+        if {$blocked($i,$j) > 0.05 * $bin * $bin} continue
+        set density [expr {$used($i,$j) / (double($bin) * $bin)}]
+        if {$density <= $density_limit} { dict set candidates "$i,$j" $density }
+    }
+}
+puts [format "SPARE %d logic bins, %d candidate bins at a density of at most %.2f" \
+    [dict size $logic_bins] [dict size $candidates] $density_limit]
+
+# GAPS
+# Timing repair moves drivers along long nets into empty stretches between logic (an inv_8 of
+# the pixel input went 460 um east at detailed placement). A gap of at most 800 um between
+# logic bins in one row of bins therefore counts as logic too.
+set gap_bins [expr {int(800 * $dbu / $bin)}]
+set filled 0
+for {set j 0} {$j < $rows} {incr j} {
+    set last ""
+    for {set i 0} {$i < $columns} {incr i} {
+        if {![dict exists $logic_bins "$i,$j"]} continue
+        if {$last ne "" && $i - $last > 1 && $i - $last <= $gap_bins} {
+            for {set k [expr {$last + 1}]} {$k < $i} {incr k} {
+                if {$blocked($k,$j) > 0.5 * $bin * $bin} continue
+                dict set logic_bins "$k,$j" 1
+                incr filled
+            }
+        }
+        set last $i
+    }
+}
+puts "SPARE $filled bins in gaps between logic"
+
+# CLUSTER SITES
+# Greedy cover: each step takes the candidate that reaches the most logic bins not yet within
+# reach of a cluster, the emptier one on a tie. A bin is reached when its farthest corner lies
+# within the radius, less 5 um for legalization. Control state is covered a second time at
+# 175 um where a candidate reaches it, which puts more clusters where most fixes are expected.
+set max_distance 250.0
+set half_diagonal [expr {$bin / sqrt(2.0) / $dbu}]
+
+proc centre {key} {
+    lassign [split $key ,] i j
+    return [list [expr {$::core_x0 + ($i + 0.5) * $::bin}] [expr {$::core_y0 + ($j + 0.5) * $::bin}]]
+}
+
+proc reach {targets radius} {
+    set reach [expr {($radius - $::half_diagonal - 5.0) * $::dbu}]
+    set span [expr {int(ceil($reach / $::bin))}]
+    set lists {}
+    dict for {key density} $::candidates {
+        lassign [split $key ,] i j
+        lassign [centre $key] cx cy
+        set members {}
+        for {set di -$span} {$di <= $span} {incr di} {
+            for {set dj -$span} {$dj <= $span} {incr dj} {
+                set target "[expr {$i + $di}],[expr {$j + $dj}]"
+                if {![dict exists $targets $target]} continue
+                if {hypot($di * $::bin, $dj * $::bin) <= $reach} { lappend members $target }
+            }
+        }
+        if {[llength $members]} { dict set lists $key $members }
+    }
+    return $lists
+}
+
+proc cover {targets radius sites strict} {
+    set given $sites
+    set lists [reach $targets $radius]
+    set open $targets
+    foreach site $sites {
+        if {[dict exists $lists $site]} {
+            foreach target [dict get $lists $site] { dict unset open $target }
+        }
+    }
+    while {[dict size $open]} {
+        set best ""
+        dict for {key members} $lists {
+            set gain 0
+            foreach target $members { if {[dict exists $open $target]} { incr gain } }
+            if {!$gain} continue
+            set density [dict get $::candidates $key]
+            if {$best eq "" || $gain > $best_gain || ($gain == $best_gain && $density < $best_density)} {
+                lassign [list $key $gain $density] best best_gain best_density
+            }
+        }
+        if {$best eq "" && $strict} {
+            error "spare_cells: [dict size $open] bins cannot be reached from any candidate"
+        }
+        if {$best eq ""} {
+            puts "SPARE [dict size $open] control bins have no candidate within [format %.0f $radius] um"
+            break
+        }
+        lappend sites $best
+        foreach target [dict get $lists $best] { dict unset open $target }
+    }
+
+    # A new site whose bins all lie within reach of other sites is dropped, latest first.
+    set times {}
+    foreach site $sites {
+        if {![dict exists $lists $site]} continue
+        foreach target [dict get $lists $site] { dict incr times $target }
+    }
+    foreach site [lreverse $sites] {
+        if {$site in $given || ![dict exists $lists $site]} continue
+        set needed 0
+        foreach target [dict get $lists $site] {
+            if {[dict get $times $target] == 1} { set needed 1; break }
+        }
+        if {$needed} continue
+        foreach target [dict get $lists $site] { dict incr times $target -1 }
+        set sites [lsearch -all -inline -not -exact $sites $site]
+    }
+    return $sites
+}
+
+set sites [cover $logic_bins $max_distance {} 1]
+set logic_sites [llength $sites]
+set sites [cover $control_bins 175.0 $sites 0]
+set sites [lsort -command {apply {{a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    expr {$ax == $bx ? ($ay > $by) - ($ay < $by) : ($ax > $bx) - ($ax < $bx)}
+}}} $sites]
+set cluster_count [llength $sites]
+puts "SPARE $cluster_count clusters, [expr {$cluster_count - $logic_sites}] more for the control state"
+
+# Worst distance from a logic cell or SRAM pin to the nearest cluster site
+set worst 0.0
+foreach {x y} $points {
+    set nearest ""
+    foreach site $sites {
+        lassign [centre $site] cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    set worst [expr {max($worst, $nearest)}]
+}
+puts [format "SPARE worst distance from logic to a cluster site %.1f um" [um $worst]]
+
+# AMOUNT
+# Spares are 2% of the synthesized cells, or 15 for every cluster where that is more, and a
+# sixth of them are flops.
+set spare_total [expr {max(round(0.02 * $synthesized), 15 * $cluster_count)}]
+set flop_total  [expr {round($spare_total / 6.0)}]
+set cluster_size [expr {round(double($spare_total) / $cluster_count)}]
+puts "SPARE $synthesized synthesized cells: $spare_total spares, $flop_total of them flops"
+
+# FLOPS BY DOMAIN
+# Each domain gets spare flops in proportion to its own, at least four, and they go to the
+# clusters nearest that domain's flops. The type is the scan flop with reset that holds most
+# of the control state.
+set flop_types {}
+set domain_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sky130_fd_sc_hd__sdf* $master]} continue
+    set clock [clock_source [[$inst findITerm CLK] getNet]]
+    if {$clock ni {clk_core clk_link clk_fabric}} {
+        error "spare_cells: [$inst getName] is clocked from '$clock', not a clock port"
+    }
+    dict lappend domain_flops $clock $inst
+    if {[regexp $control_pattern [$inst getName]] && [$inst findITerm RESET_B] ne "NULL"} {
+        dict incr flop_types $master
+    }
+}
+set flop_master [lindex [lsort -stride 2 -index 1 -integer -decreasing $flop_types] 0]
+set flop_count [tcl::mathop::+ {*}[lmap {clock members} $domain_flops { llength $members }]]
+
+set domain_spares {}
+foreach clock {clk_link clk_fabric} {
+    dict set domain_spares $clock [expr {max(4, round($flop_total * [llength [dict get $domain_flops $clock]] / double($flop_count)))}]
+}
+dict set domain_spares clk_core [expr {$flop_total - [tcl::mathop::+ {*}[dict values $domain_spares]]}]
+
+proc nearest_site {x y} {
+    set best 0
+    set index 0
+    foreach site $::sites {
+        lassign [centre $site] cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$index == 0 || $distance < $best_distance} { lassign [list $index $distance] best best_distance }
+        incr index
+    }
+    return $best
+}
+
+set cluster_flops {}
+set scan_enable {}
+dict for {clock members} $domain_flops {
+    set near [lrepeat $cluster_count 0]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set site [nearest_site $x $y]
+        lset near $site [expr {[lindex $near $site] + 1}]
+        dict set scan_enable $site $clock [[$inst findITerm SCE] getNet]
+    }
+    # Largest remainder over the clusters, by their share of the domain's flops
+    set count [dict get $domain_spares $clock]
+    set shares {}
+    set given 0
+    for {set site 0} {$site < $cluster_count} {incr site} {
+        set exact [expr {$count * [lindex $near $site] / double([llength $members])}]
+        dict set cluster_flops $site $clock [expr {int($exact)}]
+        incr given [expr {int($exact)}]
+        lappend shares [list $site [expr {$exact - int($exact)}]]
+    }
+    foreach share [lrange [lsort -real -decreasing -index 1 $shares] 0 [expr {$count - $given - 1}]] {
+        dict set cluster_flops [lindex $share 0] $clock [expr {[dict get $cluster_flops [lindex $share 0] $clock] + 1}]
+    }
+}
+puts "SPARE flops [string map {sky130_fd_sc_hd__ {}} $flop_master]: [join [lmap clock {clk_core clk_link clk_fabric} {
+    format "%d on %s (%d flops)" [dict get $domain_spares $clock] $clock [llength [dict get $domain_flops $clock]] }] {, }]"
+
+# GATE MIX
+# Every cluster holds each gate type once, and the rest of its share repeats the types that
+# small fixes use most.
+set gate_types {nand2_1 nor2_1 inv_2 a21oi_1 o21ai_1 mux2_1 xor2_1 xnor2_1 buf_2 buf_4}
+set extra_types {nand2_1 nor2_1 inv_2 nand2_1 a21oi_1 o21ai_1 inv_2 nor2_1 mux2_1 xor2_1}
+
+# PLACEMENT
+# A cluster is laid out as a block of rows about 25 um wide around its site, its cells on
+# legal sites and row orientations. Detailed placement later moves them only to clear overlaps.
+set row_list {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_list [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+proc row_near {x y width} {
+    set best ""
+    foreach row $::row_list {
+        lassign $row row_y x0 x1
+        if {$x < $x0 || $x + $width > $x1} continue
+        set distance [expr {abs($row_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} { lassign [list $row $distance] best best_distance }
+    }
+    return $best
+}
+
+set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+set block_width [expr {25 * $dbu}]
+set tie_loads 16
+set spare_list [open $::env(STAGE_DIR)/spares.tsv w]
+puts $spare_list "instance\tmaster\tcluster\tdomain"
+
+proc add_spare {cluster kind master} {
+    global block
+    set count [expr {[dict exists $::kind_counts $cluster $kind] ? [dict get $::kind_counts $cluster $kind] : 0}]
+    dict set ::kind_counts $cluster $kind [expr {$count + 1}]
+    return [odb::dbInst_create $block $master [format "spare_%s_%s_%d" $cluster $kind $count]]
+}
+
+set kind_counts {}
+set spare_insts {}
+set site_index 0
+foreach site $sites {
+    set cluster [format c%02d $site_index]
+
+    # Cells of the cluster
+    set cells {}
+    set flops 0
+    foreach clock {clk_core clk_link clk_fabric} {
+        set count [expr {[dict exists $cluster_flops $site_index $clock] ? [dict get $cluster_flops $site_index $clock] : 0}]
+        for {set n 0} {$n < $count} {incr n} {
+            lappend cells [list flop $clock]
+            incr flops
+        }
+    }
+    set gates [expr {max([llength $gate_types], $cluster_size - $flops)}]
+    set kinds [concat $gate_types [lrepeat 4 {*}$extra_types]]
+    foreach kind [lrange $kinds 0 [expr {$gates - 1}]] {
+        lappend cells [list gate $kind]
+    }
+
+    # Instances and ties
+    set members {}
+    set low_pins {}
+    set high_pins {}
+    foreach cell $cells {
+        lassign $cell role what
+        if {$role eq "flop"} {
+            set inst [add_spare $cluster [string map {sky130_fd_sc_hd__ {}} $flop_master] [$db findMaster $flop_master]]
+            [$inst findITerm CLK] connect [[$block findBTerm $what] getNet]
+            [$inst findITerm SCE] connect [dict get $scan_enable $site_index $what]
+            lappend low_pins [$inst findITerm D]
+            lappend high_pins [$inst findITerm RESET_B]
+            puts $spare_list "[$inst getName]\t$flop_master\t$cluster\t$what"
+        } else {
+            set inst [add_spare $cluster $what [$db findMaster sky130_fd_sc_hd__$what]]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { lappend low_pins $iterm }
+            }
+            puts $spare_list "[$inst getName]\tsky130_fd_sc_hd__$what\t$cluster\t-"
+        }
+        lappend members $inst
+        lappend spare_insts $inst
+    }
+    set tie_count [expr {int(ceil([llength $low_pins] / double($tie_loads)))}]
+    set ties {}
+    set tie_nets {}
+    for {set n 0} {$n < $tie_count} {incr n} {
+        set tie [add_spare $cluster tie $tie_master]
+        set low [odb::dbNet_create $block "[$tie getName]_low"]
+        [$tie findITerm LO] connect $low
+        foreach iterm [lrange $low_pins [expr {$n * $tie_loads}] [expr {($n + 1) * $tie_loads - 1}]] {
+            $iterm connect $low
+        }
+        lappend tie_nets $low
+        lappend ties $tie
+        puts $spare_list "[$tie getName]\t[$tie_master getName]\t$cluster\t-"
+    }
+    if {[llength $high_pins]} {
+        set tie [lindex $ties 0]
+        set high [odb::dbNet_create $block "[$tie getName]_high"]
+        [$tie findITerm HI] connect $high
+        foreach iterm $high_pins { $iterm connect $high }
+        lappend tie_nets $high
+    }
+
+    # Gates, ties and tie nets are kept from repair. The flops stay free until the clock tree
+    # is built, because scan stitching must connect them and the tree builder stops on a flop
+    # that it may not touch.
+    foreach inst [concat $members $ties] {
+        if {![string match *__sdf* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
+    foreach net $tie_nets { $net setDoNotTouch 1 }
+
+    # Rows of the block, each tie at the head of the gates that it feeds
+    set order {}
+    set per_tie [expr {int(ceil([llength $members] / double($tie_count)))}]
+    for {set n 0} {$n < $tie_count} {incr n} {
+        lappend order [lindex $ties $n] {*}[lrange $members [expr {$n * $per_tie}] [expr {($n + 1) * $per_tie - 1}]]
+    }
+    set total_width 0
+    foreach inst $order { incr total_width [[$inst getMaster] getWidth] }
+    set row_count [expr {int(ceil($total_width / double($block_width)))}]
+    lassign [centre $site] cx cy
+    set row_height [[[lindex $order 0] getMaster] getHeight]
+    set line 0
+    set x_start [expr {round(min(max($cx - $block_width / 2, [$core xMin]), [$core xMax] - $block_width))}]
+    set x $x_start
+    foreach inst $order {
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width > $x_start + $block_width} {
+            incr line
+            set x $x_start
+        }
+        set y [expr {$cy + ($line - $row_count / 2.0) * $row_height}]
+        lassign [row_near $x $y $width] row_y row_x0 row_x1 orient site_width
+        set legal_x [expr {$row_x0 + round(($x - $row_x0) / double($site_width)) * $site_width}]
+        $inst setOrient $orient
+        $inst setLocation $legal_x $row_y
+        $inst setPlacementStatus PLACED
+        incr x $width
+    }
+
+    set split [lmap clock {clk_core clk_link clk_fabric} {
+        expr {[dict exists $cluster_flops $site_index $clock] ? [dict get $cluster_flops $site_index $clock] : 0} }]
+    puts [format "SPARE cluster %s at (%.0f, %.0f) um: %d spares, flops %s (core, link, fabric), %d ties" \
+        $cluster [um $cx] [um $cy] [llength $members] [join $split /] $tie_count]
+    incr site_index
+}
+close $spare_list
+
+# New cells join the supplies by the rules of the power grid stage.
+global_connect
+
+set kinds {}
+dict for {cluster counts} $kind_counts {
+    dict for {kind count} $counts { dict incr kinds $kind $count }
+}
+puts "SPARE [llength $spare_insts] spares in $cluster_count clusters: [join [lmap {kind count} [lsort -stride 2 $kinds] { format %s=%d $kind $count }] {, }]"
+
+estimate_parasitics -placement
+report_clock_slacks
+
+save_stage
