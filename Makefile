@@ -53,7 +53,7 @@ FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
 .PHONY: pin-tables views synth floorplan scan grid gpl spares place cts grt route final handoff handoff-commit picture check-place \
-        check-floorplan-fails clock-report clock-report-fails equiv clean-flow
+        check-floorplan-fails check-spares check-spares-fails clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
 # A change of NUM_STREAMS on the command line reruns synthesis through this stamp.
@@ -232,6 +232,25 @@ check-floorplan-fails:
 	@mkdir -p $(BUILD)/tests
 	@! CHECK_DEF=tests/cases/pixel_pin_on_north_edge.def CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/pixel_pin_on_north_edge.log 2>&1
 	@grep -E "^FAIL pins: .*pix_tdata\[0\] on the north edge" $(BUILD)/tests/pixel_pin_on_north_edge.log
+
+# Spare cells of a layout against the list that the spare stage wrote: kinds, ties, chains and
+# the distance from logic to the nearest cluster.
+SPARE_LIST  := $(BUILD)/spares/spares.tsv
+SPARE_CHECK := $(OPENROAD) scripts/check_spares.tcl
+
+check-spares: $(STITCH_DB)
+	@CHECK_DEF=$(STITCH_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(BUILD)/stitch/check_spares.log 2>&1; \
+	    status=$$?; grep -E "^(FIGURE|PASS|FAIL)" $(BUILD)/stitch/check_spares.log; exit $$status
+
+# A spare gate with a floating input, and the stitched layout held to 150 um, must both fail.
+check-spares-fails: $(STITCH_DB)
+	@mkdir -p $(BUILD)/tests
+	@! CHECK_DEF=tests/cases/spare_floating_input.def SPARE_LIST=tests/cases/spare_floating_input.tsv \
+	    $(SPARE_CHECK) > $(BUILD)/tests/spare_floating_input.log 2>&1
+	@grep -q -E "^FAIL spare_ties: .*spare_c00_nand2_1_0/B floats" $(BUILD)/tests/spare_floating_input.log
+	@! MAX_DISTANCE=150 CHECK_DEF=$(STITCH_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(BUILD)/tests/spare_distance_limit.log 2>&1
+	@grep -q -E "^FAIL spare_distance: .* over 150 um" $(BUILD)/tests/spare_distance_limit.log
+	@echo "PASS check_spares_fails: a floating spare input and the stitched layout at 150 um are rejected"
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/gpl $(BUILD)/spares $(BUILD)/stitch $(BUILD)/place \

@@ -20,7 +20,7 @@ ci-early: $(STITCH_DB)
 ci: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) gpl
-	$(MAKE) check-place check-floorplan-fails eco-pins-fails
+	$(MAKE) check-place check-floorplan-fails check-spares check-spares-fails eco-pins-fails
 	$(MAKE) equiv
 	$(MAKE) ci-early
 	$(MAKE) ci-grade
@@ -29,7 +29,7 @@ ci: views
 # scan stitching, with its constraints and taps judged on the stitched DEF.
 ci-grade:
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff/bench
-	$(MAKE) $(GRADE_VARS) gpl
+	$(MAKE) $(GRADE_VARS) gpl check-spares
 	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/stitch/$(DESIGN_TOP).def --out $(GRADE_BUILD)/signoff/early
 
 # The base revision, its ECO revision and the 100 MHz grade from their sources to GDS and
@@ -59,5 +59,6 @@ own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
 	TB_BUILD=$(BUILD)/tb scripts/ack_to_header.sh > $(OWN_CHECKS)/ack_to_header.log 2>&1 || failed="$$failed ack_to_header_cycles"; \
 	tclsh scripts/check_port_budgets.tcl $(HANDOFF)/$(VIEW_NAME).func.sdc base $(DESIGN_FILE) > $(OWN_CHECKS)/port_budgets.log 2>&1 || failed="$$failed port_budgets"; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl > $(OWN_CHECKS)/floorplan.log 2>&1 || failed="$$failed floorplan"; \
+	CHECK_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(OWN_CHECKS)/spares.log 2>&1 || failed="$$failed spares"; \
 	grep -h -E "^(FIGURE|PASS|FAIL)" $(OWN_CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
