@@ -5,6 +5,15 @@ read_sdc constraints/func.sdc
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
+# SPARE FLOPS
+# The trunk moves the spare flops' clock pins to its taps, and the tree builder stops on a flop
+# that it may not touch, so they are free until the tree stands.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match *__sdf* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # GATE COPIES
 source flow/clock_gates.tcl
 
@@ -20,9 +29,7 @@ detailed_placement
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 0.15
 
-# SPARE FLOPS
-# The spare flops are kept from repair once the tree stands. Global-route repair resized one
-# while they were left free.
+# The spare flops are kept from repair again.
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }

@@ -6,6 +6,13 @@ set_routing_layers -signal met1-met4 -clock met1-met4
 # conb_1 beside some cells breaks npc.2 in the kit's rules.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
+# SPARE FLOPS
+# The spare flops are kept from repair from here on, since timing repair of the 100 MHz grade
+# resized one. The clock tree stage frees them again for the trunk and the tree builder.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # SRAM PIN DRIVERS
 # The SRAM view limits its address and mask pins to 0.04 ns from 10% to 90%, which the timer
 # reads as about 0.030 ns from a cell's 20% to 80%. Only a clkinv_16 gets there at the pin's

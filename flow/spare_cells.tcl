@@ -435,9 +435,8 @@ foreach site $sites {
         lappend tie_nets $high
     }
 
-    # Gates, ties and tie nets are kept from repair. The flops stay free until the clock tree
-    # is built, because scan stitching must connect them and the tree builder stops on a flop
-    # that it may not touch.
+    # Gates, ties and tie nets are kept from repair. The flops stay free until detailed
+    # placement, because scan stitching must connect them.
     foreach inst [concat $members $ties] {
         if {![string match *__sdf* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
     }
