@@ -270,9 +270,10 @@ verdict spare_chains $problems "every spare flop on its own domain's chain, chai
 
 # DISTANCE
 # From the centre of every logic cell to the nearest cluster's centre. Logic is what synthesis
-# and the flow's own scripts placed, less the clock tree. Buffers and ties that repair added
-# are left out too, since a fix rewires logic, and repair puts them where no logic stands (the
-# scan enable tree beside its pin, a tie beside each pin of the unused SRAM port).
+# and the flow's own scripts placed, less the clock tree and cells whose output drives nothing
+# (the router's antenna loads). Buffers and ties that repair added are left out too, since a
+# fix rewires logic, and repair puts them where no logic stands (the scan enable tree beside
+# its pin, a tie beside each pin of the unused SRAM port).
 set worst 0.0
 set worst_cell ""
 set far {}
@@ -281,7 +282,8 @@ foreach inst [$block getInsts] {
     if {[$master getType] ne "CORE" || [dict exists $spares $inst]} continue
     if {[$inst getSourceType] eq "TIMING"} continue
     set output [output_net $inst]
-    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} continue
+    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] < 2} continue
+    if {[$output getSigType] eq "CLOCK"} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
