@@ -53,7 +53,7 @@ FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
 .PHONY: pin-tables views synth floorplan scan grid gpl spares place cts grt route final handoff handoff-commit picture check-place \
-        check-floorplan-fails check-spares check-spares-fails clock-report clock-report-fails equiv clean-flow
+        check-floorplan-fails check-spares check-spares-fails spare-table clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
 # A change of NUM_STREAMS on the command line reruns synthesis through this stamp.
@@ -251,6 +251,12 @@ check-spares-fails: $(STITCH_DB)
 	@! MAX_DISTANCE=150 CHECK_DEF=$(STITCH_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(BUILD)/tests/spare_distance_limit.log 2>&1
 	@grep -q -E "^FAIL spare_distance: .* over 150 um" $(BUILD)/tests/spare_distance_limit.log
 	@echo "PASS check_spares_fails: a floating spare input and the stitched layout at 150 um are rejected"
+
+# The spare-cell table of the final layout for the integration notes.
+spare-table: $(FINAL_DB)
+	@TABLE_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/spare_table.tcl 2>&1 \
+	    | grep -v "^\[INFO" > $(BUILD)/final/spare_table.rst
+	@cat $(BUILD)/final/spare_table.rst
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/gpl $(BUILD)/spares $(BUILD)/stitch $(BUILD)/place \
