@@ -372,6 +372,142 @@ the internal resets are held released and ``csb0`` is held high on every
 macro.
 
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a later fix can be made in metal
+alone with the base layers kept. They are added by their own stage between
+global placement and scan stitching (``flow/spare_cells.tcl``), which finds
+the logic and the free rows by query, so the spare flops are stitched with
+the others. The figures below are from run r15 (base at 79 MHz).
+
+Amount and mix
+~~~~~~~~~~~~~~
+
+The amount starts from 2% of the synthesized cells, a sixth of them flops.
+The stage counts the synthesized cells that are still placed after global
+placement, 21,969 in r15, which gives 439. A cluster holds 15 to 25 spares,
+and the 250 um rule below needs 35 clusters on this placement, so the floor
+of 15 a cluster sets the amount instead: 525 (2.4%), of which 88 are flops.
+A cluster whose domain share gives it many flops still holds every gate type
+once, so r15 has 543 spares and 70 tie cells.
+
+================  ========================  ===========  =========
+kind              cell                      per cluster  r15 total
+================  ========================  ===========  =========
+NAND              ``nand2_1``               1 to 3       80
+NOR               ``nor2_1``                1 to 2       62
+inverter          ``inv_2``                 1 to 2       58
+AND-OR-invert     ``a21oi_1``               1 to 2       45
+OR-AND-invert     ``o21ai_1``               1            35
+multiplexer       ``mux2_1``                1            35
+XOR and XNOR      ``xor2_1``, ``xnor2_1``   1 each       35 each
+buffers           ``buf_2``, ``buf_4``      1 each       35 each
+scan flop         ``sdfrtp_1``              0 to 12      88
+tie               ``conb_1``                2            70
+================  ========================  ===========  =========
+
+The flop is the scan flop with reset that holds most of the scheduler's,
+parser's and line writer's state. Every gate input and every flop D is tied
+low and every flop ``RESET_B`` high by a tie cell of the same cluster, at
+most 16 inputs to a tie, and gate outputs are left open. Gates, ties and tie
+nets are ``dont_touch`` from the spare stage on. The flops must stay free
+for scan stitching, and again in the clock tree stage for the trunk and the
+tree builder, which stops on a flop that it may not touch. They are
+``dont_touch`` from detailed placement on, except for those two steps.
+Left free, one was resized to ``sdfrtp_2`` by global-route repair in the
+base and one by detailed-placement repair in the grade.
+
+Places
+~~~~~~
+
+No logic cell may be more than 250 um from the centre of a cluster. The
+stage cuts the core into 20 um bins and counts a bin as reached when its
+centre lies within 250 - 14 - 5 = 231 um of a cluster's site (half a bin's
+diagonal, and 5 um for legalization). The logic to reach is every
+synthesized cell, every block pin and every SRAM pin of port 0, since port
+and SRAM drivers are only added later beside their pins. A gap of up to
+800 um between logic in one row of bins counts too, because detailed
+placement's repair moved an ``inv_8`` of the pixel input 460 um east into
+the empty stretch between the pixel input and the channel. Buffers, ties
+and clock tree cells that repair and the tree builder add are not logic.
+
+A cluster goes into a bin clear of the macros and no denser than the median
+logic bin (0.38 in r15), so the channel's busiest rows are never used. A
+greedy cover picks the sites, and then covers the scheduler, parser and line
+writer again at 175 um, which adds 6 clusters where most fixes are expected.
+
+==========  ========  ==========  ==========  ============
+region      clusters  core flops  link flops  fabric flops
+==========  ========  ==========  ==========  ============
+west        8         4           0           0
+bank 0      7         14          0           0
+bank 1      5         13          0           1
+bank 2      5         16          3           0
+bank 3      5         26          7           2
+east        5         0           1           1
+==========  ========  ==========  ==========  ============
+
+In r15 the farthest logic cell of the final layout is 235.2 um from its
+nearest cluster.
+
+Flops by domain
+~~~~~~~~~~~~~~~
+
+Each domain gets spare flops in proportion to its own flops, at least four,
+on its ungated root clock as an ordinary sink of the tree. They go to the
+clusters nearest that domain's flops, by largest remainder, and take the
+scan enable of the nearest flop of the domain.
+
+==============  =====  =======  ==============  ======================
+domain          flops  share    spare flops     clusters (r15)
+==============  =====  =======  ==============  ======================
+``clk_core``    7,404  86.0%    73              24 along the strip
+``clk_link``    1,099  12.8%    11              c24 to c31
+``clk_fabric``  108    1.3%     4 (floor)       c18, c29, c30
+==============  =====  =======  ==============  ======================
+
+The placer puts the link side of the crossings between 2.9 and 4.2 mm from
+the west edge, not against the east edge, and the AHB-Lite registers where
+their fan-out to the core side pulls them (see Layout of the grade), so the
+link and fabric spares stand there too.
+
+Stitching puts every spare flop on its own domain's chain. In r15 the
+chains hold 1,247 flops each on chains 0 to 4, 1,242 on chain 5, 1,110 on
+chain 6 and 112 on chain 7.
+
+Effect on the layout
+~~~~~~~~~~~~~~~~~~~~
+
+The spares add 11,480 um2 of cells (2.6% of the standard-cell area) and
+raise the final utilization from 48% to 49%. Worst slack of the flow's own
+reports on the base, setup and hold in ns, without spares (the same sources
+before the spare stage) and with them (r15):
+
+=====================  ===============  ===============  ===============  ===============
+stage                  clk_core         clk_core         clk_link         clk_link
+                       without          with             without          with
+=====================  ===============  ===============  ===============  ===============
+scan stitching         +0.385, +0.136   +0.375, +0.136   +3.819, +0.177   +3.819, +0.177
+detailed placement     +1.128, +0.137   +1.049, +0.131   +4.478, +0.177   +4.483, +0.176
+clock tree             +1.203, +0.100   +0.987, +0.101   +4.117, +0.101   +3.613, +0.100
+global route           +1.242, +0.082   +1.072, +0.094   +4.145, +0.091   +3.694, +0.108
+final, extracted       +1.240, +0.081   +1.077, +0.086   +4.103, +0.064   +3.349, +0.071
+=====================  ===============  ===============  ===============  ===============
+
+The changes are within the spread that any new placement gives. The
+asynchronous paths (recovery and removal) went from +3.024 to +1.467 ns of
+setup slack at the final stage, and the bounded crossings from +1.670 to
++1.113 ns, both well clear. The final layout has no wiring fault and no
+antenna violation.
+
+The 100 MHz grade gets its own spares from the same stage: on its own
+placement it needs 42 clusters (12 for the control state), so it carries 649
+spares (105 flops: 88 core, 13 link, 4 fabric) and 84 ties for 22,355
+synthesized cells, and its farthest logic cell is 232.7 um from a cluster
+(r15).
+
+
 Pipelines
 ---------
 

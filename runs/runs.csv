@@ -18,3 +18,5 @@ r13,usb3_video_eco,f06a225,3,signoff eco partial,1.377,0.00,,,0.068,0,0,30682,,,
 r14,usb3_video,7cb8776,3,release,1.377,0.00,,,0.068,0,0,30627,,,r14_release.rst
 r14,usb3_video_eco,7cb8776,3,release,1.377,0.00,,,0.068,0,0,30682,,,r14_release.rst
 r14,usb3_video_100,7cb8776,3,release,0.597,0.00,,,0.086,0,0,31797,,,r14_release.rst
+r15,usb3_video,6280b29,3,final,1.077,0.00,3.349,3.993,0.071,,,31372,,49,r15_spares.rst
+r15,usb3_video_100,6280b29,3,final,0.865,0.00,4.255,4.997,0.071,,,33005,,49,r15_spares.rst
