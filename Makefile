@@ -41,6 +41,7 @@ FLOORPLAN_DB  := $(BUILD)/floorplan/$(DESIGN_TOP).odb
 SCAN_DB       := $(BUILD)/scan/$(DESIGN_TOP).odb
 GRID_DB       := $(BUILD)/grid/$(DESIGN_TOP).odb
 GPL_DB        := $(BUILD)/gpl/$(DESIGN_TOP).odb
+SPARES_DB     := $(BUILD)/spares/$(DESIGN_TOP).odb
 STITCH_DB     := $(BUILD)/stitch/$(DESIGN_TOP).odb
 PLACE_DB      := $(BUILD)/place/$(DESIGN_TOP).odb
 PLACE_DEF     := $(BUILD)/place/$(DESIGN_TOP).def
@@ -51,8 +52,8 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: pin-tables views synth floorplan scan grid gpl place cts grt route final handoff handoff-commit picture check-place \
-        check-floorplan-fails clock-report clock-report-fails equiv clean-flow
+.PHONY: pin-tables views synth floorplan scan grid gpl spares place cts grt route final handoff handoff-commit picture check-place \
+        check-floorplan-fails check-spares check-spares-fails spare-table clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
 # A change of NUM_STREAMS on the command line reruns synthesis through this stamp.
@@ -67,6 +68,7 @@ floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 grid: $(GRID_DB)
 gpl: $(STITCH_DB)
+spares: $(SPARES_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
@@ -102,8 +104,11 @@ $(GRID_DB): flow/power_grid.tcl flow/load.tcl $(SCAN_DB)
 $(GPL_DB): flow/global_place.tcl flow/load.tcl $(GRID_DB)
 	$(call layout_stage,gpl,$(GRID_DB))
 
-$(STITCH_DB): flow/scan_stitch.tcl flow/load.tcl $(GPL_DB)
-	$(call layout_stage,stitch,$(GPL_DB))
+$(SPARES_DB): flow/spare_cells.tcl flow/load.tcl $(GPL_DB)
+	$(call layout_stage,spares,$(GPL_DB))
+
+$(STITCH_DB): flow/scan_stitch.tcl flow/load.tcl $(SPARES_DB)
+	$(call layout_stage,stitch,$(SPARES_DB))
 
 $(PLACE_DB): flow/detail_place.tcl flow/load.tcl $(STITCH_DB)
 	$(call layout_stage,place,$(STITCH_DB))
@@ -228,8 +233,33 @@ check-floorplan-fails:
 	@! CHECK_DEF=tests/cases/pixel_pin_on_north_edge.def CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/pixel_pin_on_north_edge.log 2>&1
 	@grep -E "^FAIL pins: .*pix_tdata\[0\] on the north edge" $(BUILD)/tests/pixel_pin_on_north_edge.log
 
+# Spare cells of a layout against the list that the spare stage wrote: kinds, ties, chains and
+# the distance from logic to the nearest cluster.
+SPARE_LIST  := $(BUILD)/spares/spares.tsv
+SPARE_CHECK := $(OPENROAD) scripts/check_spares.tcl
+
+check-spares: $(STITCH_DB)
+	@CHECK_DEF=$(STITCH_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(BUILD)/stitch/check_spares.log 2>&1; \
+	    status=$$?; grep -E "^(FIGURE|PASS|FAIL)" $(BUILD)/stitch/check_spares.log; exit $$status
+
+# A spare gate with a floating input, and the stitched layout held to 150 um, must both fail.
+check-spares-fails: $(STITCH_DB)
+	@mkdir -p $(BUILD)/tests
+	@! CHECK_DEF=tests/cases/spare_floating_input.def SPARE_LIST=tests/cases/spare_floating_input.tsv \
+	    $(SPARE_CHECK) > $(BUILD)/tests/spare_floating_input.log 2>&1
+	@grep -q -E "^FAIL spare_ties: .*spare_c00_nand2_1_0/B floats" $(BUILD)/tests/spare_floating_input.log
+	@! MAX_DISTANCE=150 CHECK_DEF=$(STITCH_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(BUILD)/tests/spare_distance_limit.log 2>&1
+	@grep -q -E "^FAIL spare_distance: .* over 150 um" $(BUILD)/tests/spare_distance_limit.log
+	@echo "PASS check_spares_fails: a floating spare input and the stitched layout at 150 um are rejected"
+
+# The spare-cell table of the final layout for the integration notes.
+spare-table: $(FINAL_DB)
+	@TABLE_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/spare_table.tcl 2>&1 \
+	    | grep -v "^\[INFO" > $(BUILD)/final/spare_table.rst
+	@cat $(BUILD)/final/spare_table.rst
+
 clean-flow:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/gpl $(BUILD)/stitch $(BUILD)/place \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/gpl $(BUILD)/spares $(BUILD)/stitch $(BUILD)/place \
 	    $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/place.png
 
 # 100 MHZ SPEED GRADE
