@@ -2,6 +2,8 @@
 module link_transmit (
   input  logic         clk_link,
   input  logic         rst_link_n,
+  input  logic         core_rst_n,     // core reset, watched through a synchronizer
+  input  logic         scan_mode,
 
   // HEADER QUEUE
   input  logic         hq_rd_valid,
@@ -23,7 +25,10 @@ module link_transmit (
   output logic [7:0]   ltx_be,
   output logic         ltx_first,
   output logic         ltx_last,
-  output logic         ltx_abort
+  output logic         ltx_abort,
+
+  // PACKET ENDS
+  output logic [3:0]   end_gray
 );
 
   import protocol_pkg::*;
@@ -60,8 +65,8 @@ module link_transmit (
   // SEQUENCER
   // A data packet starts only once its first payload words are in the FIFO, so
   // that the refill from the banks keeps ahead of the link.
-  // A header stays in the queue until the link has accepted its word 1, so that
-  // the core can still send again an ERDY that a link reset cuts off at the port.
+  // A header stays in the queue until the link has accepted its word 1, and the
+  // core counts its stream as having a header waiting until then.
   logic start_packet;
   logic header_open;
   logic header_taken;
@@ -133,6 +138,7 @@ module link_transmit (
   logic  skid_valid;
   beat_t port;
   logic  port_free;
+  logic  port_current;   // loaded since the last flush
   logic  close_packet;
 
   assign buffer_ready = ~skid_valid;
@@ -141,16 +147,19 @@ module link_transmit (
 
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
-      ltx_valid  <= 1'b0;
-      port       <= '0;
-      skid_valid <= 1'b0;
+      ltx_valid    <= 1'b0;
+      port         <= '0;
+      port_current <= 1'b0;
+      skid_valid   <= 1'b0;
     end else if (flush) begin
-      skid_valid <= ~port_free & close_packet;
+      port_current <= 1'b0;
+      skid_valid   <= ~port_free & close_packet;
       if (port_free) begin
         ltx_valid <= close_packet;
         port      <= close_packet ? CLOSING : '0;
       end
     end else if (port_free) begin
+      port_current <= 1'b1;
       if (skid_valid) begin
         ltx_valid  <= 1'b1;
         port       <= skid;
@@ -187,6 +196,37 @@ module link_transmit (
       end else if (header_taken) begin
         header_open <= 1'b0;
       end
+    end
+  end
+
+  // PACKET END COUNT
+  // Only the core reset clears the count, so that the core can still read it after a link
+  // reset. A last word left on the port by a core reset can be taken once the count runs
+  // again, and it is not counted, because the core has forgotten its packet.
+  logic       core_reset_seen_n;
+  logic       count_rst_n;
+  logic       packet_end;
+  logic [3:0] end_count;
+  logic [3:0] end_count_next;
+
+  sync_2ff u_core_reset_sync (
+    .clk   (clk_link),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_reset_seen_n)
+  );
+
+  assign count_rst_n    = core_reset_seen_n | scan_mode;
+  assign packet_end     = ltx_valid & ltx_ready & port.last & ~port.aborted & port_current;
+  assign end_count_next = end_count + 4'd1;
+
+  always_ff @(posedge clk_link or negedge count_rst_n) begin
+    if (!count_rst_n) begin
+      end_count <= 4'd0;
+      end_gray  <= 4'd0;
+    end else if (packet_end) begin
+      end_count <= end_count_next;
+      end_gray  <= end_count_next ^ (end_count_next >> 1);
     end
   end
 

@@ -10,8 +10,8 @@ module tx_packetizer #(
   input  logic                        launch_valid,
   output logic                        launch_ready,
   output logic [NUM_STREAMS-1:0]      launch_ready_stream,
+  output logic [NUM_STREAMS-1:0]      flow_control_lost,
   output logic [NUM_STREAMS-1:0]      erdy_lost,
-  output logic [NUM_STREAMS-1:0]      eob_lost,
   input  logic [1:0]                  launch_kind,
   input  logic [1:0]                  launch_stream,
   input  logic [4:0]                  launch_seq,
@@ -49,7 +49,10 @@ module tx_packetizer #(
   input  logic                        pf_wr_ready,
   output logic [72:0]                 pf_wr_data,
   input  logic [5:0]                  pf_wr_level,
-  input  logic                        pf_wr_flush
+  input  logic                        pf_wr_flush,
+
+  // PACKET ENDS
+  input  logic [3:0]                  end_gray
 );
 
   import crc_pkg::*;
@@ -205,101 +208,143 @@ module tx_packetizer #(
     end
   end
 
-  // HEADERS WAITING PER STREAM
-  // A shadow of the header queue holds the stream of each entry at its write
-  // address. The last hq_wr_level entries before the write address are the ones
-  // the link side has not yet taken, as the core side sees it.
-  logic [3:0][1:0]        shadow_stream;
-  logic [3:0]             shadow_erdy;
-  logic [3:0]             shadow_eob;
-  logic [1:0]             shadow_write;
-  logic [NUM_STREAMS-1:0] header_held;
-  logic [NUM_STREAMS-1:0] header_waiting;
-  logic [NUM_STREAMS-1:0] erdy_held;
-  logic [NUM_STREAMS-1:0] erdy_waiting;
-  logic [NUM_STREAMS-1:0] eob_held;
-  logic [NUM_STREAMS-1:0] eob_waiting;
+  // PACKET TAGS
+  // Every launch writes its stream and kind into the tag ring, in launch order. The tags from
+  // the synchronized packet-end count up to the written count belong to packets whose last
+  // word the link has not yet been seen to accept.
+  localparam logic [1:0] TAG_NONE         = 2'd0;
+  localparam logic [1:0] TAG_FLOW_CONTROL = 2'd1;   // NRDY, or data packet with EOB
+  localparam logic [1:0] TAG_ERDY         = 2'd2;
+
+  logic [3:0]       end_gray_synced;
+  logic [3:0]       end_count;
+  logic [3:0]       tag_write;
+  logic [3:0]       outstanding;
+  logic [2:0]       tag_index;
+  logic [7:0][1:0]  tag_stream;
+  logic [7:0][1:0]  tag_kind;
+  logic [1:0]       launch_tag;
+  logic             flush_q;
+  logic             flush_ended;
+
+  sync_2ff #(.WIDTH(4)) u_end_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (end_gray),
+    .q     (end_gray_synced)
+  );
+
+  // The count is taken in binary one cycle later to keep the verdict's path short. It has
+  // settled many cycles before a flush ends.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      end_count <= 4'd0;
+    end else begin
+      end_count <= {end_gray_synced[3], ^end_gray_synced[3:2], ^end_gray_synced[3:1], ^end_gray_synced};
+    end
+  end
+
+  assign outstanding = tag_write - end_count;
+  assign flush_ended = flush_q & ~flush;
+
+  always_comb begin
+    if (launch_kind == KIND_ERDY) begin
+      launch_tag = TAG_ERDY;
+    end else if (launch_kind == KIND_NRDY || (launch_data && launch_eob)) begin
+      launch_tag = TAG_FLOW_CONTROL;
+    end else begin
+      launch_tag = TAG_NONE;
+    end
+  end
+
+  // The ring is emptied in the cycle in which the flush ends, and a launch held in the
+  // scheduler's register through the flush can fire in that same cycle.
+  assign tag_index = flush_ended ? end_count[2:0] : tag_write[2:0];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      shadow_write <= 2'd0;
-    end else if (flush) begin
-      shadow_write <= 2'd0;
-    end else if (hq_wr_valid && hq_wr_ready) begin
-      shadow_write <= shadow_write + 2'd1;
+      tag_write <= 4'd0;
+      flush_q   <= 1'b0;
+    end else begin
+      tag_write <= (flush_ended ? end_count : tag_write) + 4'(launch_fire);
+      flush_q   <= flush;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (hq_wr_valid && hq_wr_ready) begin
-      shadow_stream[shadow_write] <= entry_stream;
-      shadow_erdy[shadow_write]   <= queue_entry.fields.kind == KIND_ERDY;
-      shadow_eob[shadow_write]    <= queue_entry.fields.eob;
+    if (launch_fire) begin
+      tag_stream[tag_index] <= launch_stream;
+      tag_kind[tag_index]   <= launch_tag;
     end
   end
 
+  // HEADERS WAITING PER STREAM
+  // The last hq_wr_level tags before those still in the two header stages are the entries
+  // that the link side has not yet taken from the header queue, as the core side sees it.
+  logic [2:0]             queue_write;
+  logic [NUM_STREAMS-1:0] header_held;
+  logic [NUM_STREAMS-1:0] header_waiting;
+
+  assign queue_write = tag_write[2:0] - 3'(header_valid) - 3'(crc_valid);
+
   always_comb begin
-    logic [1:0] index;
+    logic [2:0] index;
 
     for (int stream = 0; stream < NUM_STREAMS; stream++) begin
       header_held[stream] = (header_valid && header_stream == 2'(stream))
                          || (crc_valid && entry_stream == 2'(stream));
-      erdy_held[stream]   = (header_valid && header_stream == 2'(stream) && header_fields.kind == KIND_ERDY)
-                         || (crc_valid && entry_stream == 2'(stream) && queue_entry.fields.kind == KIND_ERDY);
-      eob_held[stream]    = (header_valid && header_stream == 2'(stream) && header_fields.eob)
-                         || (crc_valid && entry_stream == 2'(stream) && queue_entry.fields.eob);
       for (int age = 0; age < 4; age++) begin
-        index = shadow_write - 2'd1 - 2'(age);
-        if (3'(age) < hq_wr_level && shadow_stream[index] == 2'(stream)) begin
+        index = queue_write - 3'd1 - 3'(age);
+        if (3'(age) < hq_wr_level && tag_stream[index] == 2'(stream)) begin
           header_held[stream] = 1'b1;
-          erdy_held[stream]   = erdy_held[stream] | shadow_erdy[index];
-          eob_held[stream]    = eob_held[stream] | shadow_eob[index];
         end
       end
       header_waiting[stream] = header_held[stream] || (launch_fire && launch_stream == 2'(stream));
-      erdy_waiting[stream]   = erdy_held[stream]
-                            || (launch_fire && launch_stream == 2'(stream) && launch_kind == KIND_ERDY);
-      eob_waiting[stream]    = eob_held[stream]
-                            || (launch_fire && launch_stream == 2'(stream) && launch_eob);
     end
   end
 
-  // ERDY LOST TO A LINK RESET
-  // The core domain sees a link reset as the header queue held empty, with its level already
-  // cleared. The ERDYs still waiting are therefore taken from the cycle before, and reported
-  // once, in the first cycle of the flush.
-  logic [NUM_STREAMS-1:0] erdy_queued;
+  // PACKETS LOST TO A LINK RESET
+  // Nothing is accepted at the link port while the link domain is in reset, so the end count
+  // has settled long before the flush ends. For each stream the oldest lost tag that is not
+  // TAG_NONE decides, and the verdict is taken from the cycle before and reported once, in the
+  // cycle in which the flush ends.
+  logic [NUM_STREAMS-1:0] flow_control_first;
+  logic [NUM_STREAMS-1:0] erdy_first;
+  logic [NUM_STREAMS-1:0] flow_control_verdict;
+  logic [NUM_STREAMS-1:0] erdy_verdict;
+
+  always_comb begin
+    logic [2:0]             index;
+    logic [NUM_STREAMS-1:0] decided;
+
+    flow_control_first = '0;
+    erdy_first         = '0;
+    decided            = '0;
+    for (int age = 0; age < 8; age++) begin
+      index = end_count[2:0] + 3'(age);
+      for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+        if (4'(age) < outstanding && tag_stream[index] == 2'(stream)
+            && tag_kind[index] != TAG_NONE && !decided[stream]) begin
+          decided[stream]            = 1'b1;
+          flow_control_first[stream] = tag_kind[index] == TAG_FLOW_CONTROL;
+          erdy_first[stream]         = tag_kind[index] == TAG_ERDY;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      erdy_queued <= '0;
-    end else if (flush) begin
-      erdy_queued <= '0;
+      flow_control_verdict <= '0;
+      erdy_verdict         <= '0;
     end else begin
-      erdy_queued <= erdy_waiting;
+      flow_control_verdict <= flow_control_first;
+      erdy_verdict         <= erdy_first;
     end
   end
 
-  assign erdy_lost = flush ? erdy_queued : '0;
-
-  // EOB LOST TO A LINK RESET
-  // A data packet with EOB whose header is still waiting never reached the host, so
-  // its stream is not in flow control. A full packet lasts far longer than the read
-  // pointer's synchronization, so a header that the core still sees waiting always
-  // belongs to a packet that was cut or never started.
-  logic [NUM_STREAMS-1:0] eob_queued;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      eob_queued <= '0;
-    end else if (flush) begin
-      eob_queued <= '0;
-    end else begin
-      eob_queued <= eob_waiting;
-    end
-  end
-
-  assign eob_lost = flush ? eob_queued : '0;
+  assign flow_control_lost = flush_ended ? flow_control_verdict : '0;
+  assign erdy_lost         = flush_ended ? erdy_verdict : '0;
 
   // The bits are registered from this cycle's state, so they miss a launch that
   // fires in the next cycle. The scheduler leaves out the stream of its own
@@ -605,6 +650,15 @@ module tx_packetizer #(
   launch_never_waits : assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
     launch_valid && !flush |-> launch_ready
+  );
+
+  // Launched packets not yet seen to end are at most six: four in the header queue and its two
+  // header stages, which launch_ready counts together, one data packet whose header the link
+  // side has taken and whose last word is still to come, and one for the skew between the read
+  // pointer's synchronizer and the end count's. Eight keep the 4-bit counts unambiguous.
+  tags_within_ring : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    outstanding <= 4'd8
   );
 
   header_queue_never_overflows : assert property (

@@ -438,8 +438,8 @@ module usb3_video
   logic [2:0]  launch_packet;
   logic [10:0] launch_bytes;
   logic        launch_eob;
+  logic [NUM_STREAMS-1:0] flow_control_lost;
   logic [NUM_STREAMS-1:0] erdy_lost;
-  logic [NUM_STREAMS-1:0] eob_lost;
   logic        ack_drop_valid;
   logic [1:0]  ack_drop_stream;
 
@@ -461,8 +461,8 @@ module usb3_video
     .launch_valid       (launch_valid),
     .launch_ready       (launch_ready),
     .launch_ready_stream (launch_ready_stream),
+    .flow_control_lost  (flow_control_lost),
     .erdy_lost          (erdy_lost),
-    .eob_lost           (eob_lost),
     .launch_kind        (launch_kind),
     .launch_stream      (launch_stream),
     .launch_seq         (launch_seq),
@@ -539,6 +539,7 @@ module usb3_video
   logic [72:0]  pf_rd_data;
   logic [5:0]   pf_rd_level;
   logic         pf_rd_flush;
+  logic [3:0]   end_gray;
 
   tx_packetizer #(
     .NUM_STREAMS (NUM_STREAMS)
@@ -549,8 +550,8 @@ module usb3_video
     .launch_valid       (launch_valid),
     .launch_ready       (launch_ready),
     .launch_ready_stream (launch_ready_stream),
+    .flow_control_lost  (flow_control_lost),
     .erdy_lost          (erdy_lost),
-    .eob_lost           (eob_lost),
     .launch_kind        (launch_kind),
     .launch_stream      (launch_stream),
     .launch_seq         (launch_seq),
@@ -578,7 +579,8 @@ module usb3_video
     .pf_wr_ready        (pf_wr_ready),
     .pf_wr_data         (pf_wr_data),
     .pf_wr_level        (pf_wr_level),
-    .pf_wr_flush        (pf_wr_flush)
+    .pf_wr_flush        (pf_wr_flush),
+    .end_gray           (end_gray)
   );
 
   async_fifo #(
@@ -628,6 +630,8 @@ module usb3_video
   link_transmit u_link_transmit (
     .clk_link    (clk_link),
     .rst_link_n  (link_rst_n),
+    .core_rst_n  (core_rst_n),
+    .scan_mode   (scan_mode),
     .hq_rd_valid (hq_rd_valid),
     .hq_rd_ready (hq_rd_ready),
     .hq_rd_data  (hq_rd_data),
@@ -643,7 +647,8 @@ module usb3_video
     .ltx_be      (ltx_be),
     .ltx_first   (ltx_first),
     .ltx_last    (ltx_last),
-    .ltx_abort   (ltx_abort)
+    .ltx_abort   (ltx_abort),
+    .end_gray    (end_gray)
   );
 
   // REGISTERS
