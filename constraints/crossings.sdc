@@ -66,6 +66,16 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_receive_fifo.u_
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_link] -to [get_pins u_receive_fifo.u_wr_reset_sync.*/RESET_B]
 set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_receive_fifo.u_wr_reset_sync.*/RESET_B]
 
+# PACKET END COUNT
+# Gray-coded count of the packets whose last word the link port accepted, into the core side
+# through its two-flop synchronizer.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_link] -to [get_pins u_tx_packetizer.u_end_sync.meta*/D]
+set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_tx_packetizer.u_end_sync.meta*/D]
+
+# The core reset clears the count's reset synchronizer on the link side at any time.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_link_transmit.u_core_reset_sync.*/RESET_B]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_link_transmit.u_core_reset_sync.*/RESET_B]
+
 # REGISTER CROSSING
 # The request is a level that the fabric raises and drops, through a two-flop synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_pins u_register_crossing.u_request_sync.meta*/D]

@@ -51,6 +51,11 @@ reason = "Gray-coded FIFO pointers, one bit changes a transfer, through two-flop
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_link_transmit.end_gray"]
+reason = "Gray-coded count of packets ended at the link port, one bit changes a packet, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ahb_registers.core_request", "u_register_crossing.acknowledge", "u_register_crossing.event_toggle"]
 reason = "four-phase register request and acknowledge, and interrupt events as toggles, through two-flop synchronizers"
 
