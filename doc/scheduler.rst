@@ -81,12 +81,12 @@ All ports are on ``clk_core``. Pulses last one cycle.
    * - ``ack_drop_valid``, ``ack_drop_stream[1:0]``
      - out
      - an ACK outside its stream's window was dropped
+   * - ``flow_control_lost``
+     - in
+     - one bit per stream, a pulse from the packetizer when a link reset's flush ends: the first packet of the stream that the reset lost was an NRDY or a data packet with EOB
    * - ``erdy_lost``
      - in
-     - one bit per stream, a pulse from the packetizer: a link reset emptied the header queue while the stream's ERDY was in it or on its way to it
-   * - ``eob_lost``
-     - in
-     - one bit per stream, a pulse in the same cycle: the header emptied was the stream's data packet with EOB
+     - one bit per stream, a pulse in the same cycle: that first lost packet was an ERDY
 
 The launch outputs are registers. A stream is granted only while its bit of
 ``launch_ready_stream`` is set and it is not the stream in the launch
@@ -134,7 +134,11 @@ Per-stream state
    * - ERDY owed
      - 1
      - 1
-     - NRDY or a packet with EOB was sent, the core was reset, or a link reset lost the ERDY, and no ERDY since. A link reset that loses the packet with EOB clears it
+     - NRDY or a packet with EOB was sent, the core was reset, or a link reset lost the ERDY, and no ERDY since. A link reset that loses the NRDY or the packet with EOB clears it
+   * - ERDY open
+     - 1
+     - 0
+     - an ERDY was launched, and no ACK that grants credit and no clear-halt has come since
    * - NRDY due, STALL due
      - 1 each
      - 0
@@ -195,8 +199,10 @@ enabled and not halted:
    only if the window is now empty. With packets still unacknowledged the
    ACK keeps its credit and nothing is answered. When the stream has
    something to send, any owed ERDY is cancelled, since the host is asking.
+6. With N > 0, ERDY open is cleared.
 
-An ACK to a halted stream only sets STALL due, and only when N > 0.
+An ACK to a halted stream only sets STALL due and clears ERDY open, and only
+when N > 0.
 
 What a launch does
 ~~~~~~~~~~~~~~~~~~
@@ -227,11 +233,12 @@ credit, a short packet and a zero-length packet never carry EOB.
 Merge of both in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Within one cycle the scheduler applies, in this order: the release of one
-queued bank, a lost ERDY or packet with EOB, the ACK, the choice of stream, the launch, the line done, then
-clear-halt and disable. The choice and the launch see the state after the
-ACK. Only streams with their ``launch_ready_stream`` bit set and not in the
-launch register take part. Among them the stream of this cycle's ACK goes
+Within one cycle the scheduler applies, in this order: the verdict on the
+packets lost to a link reset, the release of one queued bank, the ACK, the
+choice of stream, the launch, the line done, then clear-halt and disable.
+The choice and the launch see the state after the ACK. Only streams with
+their ``launch_ready_stream`` bit set and not in the launch register take
+part. Among them the stream of this cycle's ACK goes
 first, so the response bound holds whatever the other streams do, and round
 robin orders the rest. The launch register is loaded only when it is empty or taken in
 this cycle, and a stream that is not launched keeps its due answers.
@@ -275,29 +282,47 @@ is queued. NRDY is never sent while packets are unacknowledged,
 because a retry may still need them and a host in flow control does not
 accept them.
 
-An ERDY is owed until the link side has taken it from the header queue,
-which it does one link cycle after the link layer accepted the ERDY's last
-word. The packetizer keeps, for each stream, whether its ERDY is between the launch
-and that point, as the core sees the queue's read pointer. It registers this
-every cycle, and in the first cycle in which a link reset holds the queue
-empty it pulses ``erdy_lost`` for every stream whose bit is set. The
-scheduler sets ERDY owed again for those streams. Nothing is launched until
-the link domain is out of reset, because the packetizer clears
-``launch_ready`` and every bit of ``launch_ready_stream`` while the queue is
-held empty, and the ERDY then goes out under the usual conditions. An ERDY
-that the link side took within the read pointer's synchronization delay
-before the reset is sent a second time, which a host that saw the reset
-ignores.
+Link reset
+~~~~~~~~~~
 
-A data packet with EOB is tracked the same way. When a link reset empties
-the header queue while the packet's header is in it or on its way to it,
-the packetizer pulses ``eob_lost`` for the stream and the scheduler clears
-its ERDY owed, because the host never received the EOB and is not in flow
-control. The credit stays 0 until the host's next ACK, normally the retry
-after the reset, which sends the packet again. A full packet lasts at least
-131 link cycles, far longer than the pointer's synchronization, so a header
-that the core still counts as waiting always belongs to a packet that was
-cut or never started.
+A link reset loses every packet whose last word the link port had not yet
+accepted, and what a stream owes afterwards depends on which of its packets
+the host missed. The link side counts the last words accepted at the port
+(``ltx_valid``, ``ltx_ready`` and ``ltx_last`` high, ``ltx_abort`` low) in a
+4-bit count that only the core reset clears, and passes it to the core
+Gray-coded through a two-flop synchronizer. The packetizer writes a tag for
+every launch into a ring of eight entries: the stream, and whether the
+packet is an NRDY or a data packet with EOB, an ERDY, or neither. The tags
+from the synchronized count up to the number written belong to packets not
+yet known to have ended. There are at most six of them: four in the header
+queue and the packetizer's two header stages, which ``launch_ready`` counts
+together, one data packet whose header the link side has already taken, and
+one for the skew between the read pointer's synchronizer and the count's.
+
+Nothing is accepted at the port while the link domain is in reset, so the
+count is final long before the flush of the transmit crossing ends. In the
+cycle in which it ends, the packetizer reports, for each stream, the oldest
+of its lost tags that names an NRDY, a packet with EOB or an ERDY, and
+empties the ring:
+
+* ``flow_control_lost`` (an NRDY or a data packet with EOB). The host never
+  entered flow control through it, so ERDY owed is cleared.
+* ``erdy_lost`` (an ERDY). The host is still in flow control, so ERDY owed is
+  set again, but only while ERDY open is set. An ACK that grants credit, or
+  a clear-halt, after the ERDY was launched shows that the host has left
+  flow control.
+
+A stream with no such tag lost keeps what it owed. Every bit of
+``launch_ready_stream`` is still low in that cycle, so no stream is chosen
+from the state before the verdict. A launch held in the launch register
+through the flush is taken in that cycle, and its tag becomes the first of
+the emptied ring. The credit of a stream whose packet with EOB was lost
+stays 0 until the host's next ACK, normally the retry after the reset, which
+sends the packet again.
+
+A core reset can leave a last word waiting at the port while ``ltx_ready``
+is low. That word is not counted when it is taken later, because the core
+reset has already cleared the tags.
 
 STALL, core reset and clear-halt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,13 +333,13 @@ when nothing is ready), so a host that was held in flow control by an NRDY
 before the reset asks again and receives STALL. A host that was not in flow
 control ignores it.
 
-A ``cfg_clear_halt`` pulse clears halted and the owed and due answers, and
-restarts head, tail and send at 0 with no credit. Packets still in the window
-are retired as by an ACK of every one, so the banks of payloads whose last
-packet was launched are released. Queued lines are kept, and the oldest
-restarts at its first packet, so payloads completed while the stream was
-halted are sent after the clear-halt from sequence number 0. The stream
-launches nothing in the cycle of the pulse.
+A ``cfg_clear_halt`` pulse clears halted, ERDY open and the owed and due
+answers, and restarts head, tail and send at 0 with no credit. Packets still
+in the window are retired as by an ACK of every one, so the banks of
+payloads whose last packet was launched are released. Queued lines are
+kept, and the oldest restarts at its first packet, so payloads completed
+while the stream was halted are sent after the clear-halt from sequence
+number 0. The stream launches nothing in the cycle of the pulse.
 
 Stream disable
 ~~~~~~~~~~~~~~
