@@ -81,12 +81,12 @@ All ports are on ``clk_core``. Pulses last one cycle.
    * - ``ack_drop_valid``, ``ack_drop_stream[1:0]``
      - out
      - an ACK outside its stream's window was dropped
-   * - ``flow_control_lost``
+   * - ``flow_control_ended``, ``erdy_ended``
      - in
-     - one bit per stream, a pulse from the packetizer when a link reset's flush ends: the first packet of the stream that the reset lost was an NRDY or a data packet with EOB
-   * - ``erdy_lost``
+     - one bit per stream, from the packetizer: the newest of the stream's packets whose last word the link port accepted since the cycle before was an NRDY or a data packet with EOB, or an ERDY
+   * - ``tag_lost``
      - in
-     - one bit per stream, a pulse in the same cycle: that first lost packet was an ERDY
+     - one bit per stream, a pulse when a link reset's flush ends: the reset lost an NRDY, a data packet with EOB or an ERDY of the stream
 
 The launch outputs are registers. A stream is granted only while its bit of
 ``launch_ready_stream`` is set and it is not the stream in the launch
@@ -134,11 +134,11 @@ Per-stream state
    * - ERDY owed
      - 1
      - 1
-     - NRDY or a packet with EOB was sent, the core was reset, or a link reset lost the ERDY, and no ERDY since. A link reset that loses the NRDY or the packet with EOB clears it
-   * - ERDY open
+     - NRDY or a packet with EOB was sent, or the core was reset, and no ERDY since. A link reset that loses one of the stream's NRDY, EOB or ERDY packets sets it to host in flow control
+   * - host in flow control
      - 1
-     - 0
-     - an ERDY was launched, and no ACK that grants credit and no clear-halt has come since
+     - 1
+     - the newest of the stream's NRDY, EOB and ERDY packets that reached the host was an NRDY or an EOB packet, or the core was reset since, and no clear-halt since
    * - NRDY due, STALL due
      - 1 each
      - 0
@@ -199,10 +199,8 @@ enabled and not halted:
    only if the window is now empty. With packets still unacknowledged the
    ACK keeps its credit and nothing is answered. When the stream has
    something to send, any owed ERDY is cancelled, since the host is asking.
-6. With N > 0, ERDY open is cleared.
 
-An ACK to a halted stream only sets STALL due and clears ERDY open, and only
-when N > 0.
+An ACK to a halted stream only sets STALL due, and only when N > 0.
 
 What a launch does
 ~~~~~~~~~~~~~~~~~~
@@ -299,18 +297,22 @@ queue and the packetizer's two header stages, which ``launch_ready`` counts
 together, one data packet whose header the link side has already taken, and
 one for the skew between the read pointer's synchronizer and the count's.
 
+As the count moves, the packetizer reports for each stream the newest ended
+tag that names an NRDY, a packet with EOB or an ERDY, and the scheduler keeps
+one bit of the host's flow control as the ended packets show it. An ended
+NRDY or EOB packet sets it, an ended ERDY clears it, a core reset sets it and
+a clear-halt clears it. A credit-granting ACK leaves it alone, because the
+ACK may have been sent for an earlier packet before the host received the
+EOB packet.
+
 Nothing is accepted at the port while the link domain is in reset, so the
 count is final long before the flush of the transmit crossing ends. In the
-cycle in which it ends, the packetizer reports, for each stream, the oldest
-of its lost tags that names an NRDY, a packet with EOB or an ERDY, and
-empties the ring:
-
-* ``flow_control_lost`` (an NRDY or a data packet with EOB). The host never
-  entered flow control through it, so ERDY owed is cleared.
-* ``erdy_lost`` (an ERDY). The host is still in flow control, so ERDY owed is
-  set again, but only while ERDY open is set. An ACK that grants credit, or
-  a clear-halt, after the ERDY was launched shows that the host has left
-  flow control.
+cycle in which it ends, the packetizer reports on ``tag_lost`` each stream
+with a lost tag that names an NRDY, a packet with EOB or an ERDY, and empties
+the ring. Such a stream owes ERDY exactly when the bit is set. Deciding by
+the first lost tag instead would miss a retry: the first copy of a packet
+can reach the host with EOB while the copy sent again is lost, and the host
+is then in flow control although the first lost tag is an EOB packet.
 
 A stream with no such tag lost keeps what it owed. Every bit of
 ``launch_ready_stream`` is still low in that cycle, so no stream is chosen
@@ -333,7 +335,7 @@ when nothing is ready), so a host that was held in flow control by an NRDY
 before the reset asks again and receives STALL. A host that was not in flow
 control ignores it.
 
-A ``cfg_clear_halt`` pulse clears halted, ERDY open and the owed and due
+A ``cfg_clear_halt`` pulse clears halted, host in flow control and the owed and due
 answers, and restarts head, tail and send at 0 with no credit. Packets still
 in the window are retired as by an ACK of every one, so the banks of
 payloads whose last packet was launched are released. Queued lines are

@@ -28,8 +28,9 @@ module burst_scheduler
   output logic                        launch_valid,
   input  logic                        launch_ready,
   input  logic [NUM_STREAMS-1:0]      launch_ready_stream,  // no header of the stream waiting
-  input  logic [NUM_STREAMS-1:0]      flow_control_lost,    // first lost to a link reset: NRDY or EOB
-  input  logic [NUM_STREAMS-1:0]      erdy_lost,            // first lost to a link reset: ERDY
+  input  logic [NUM_STREAMS-1:0]      flow_control_ended,   // NRDY or EOB reached the host
+  input  logic [NUM_STREAMS-1:0]      erdy_ended,           // ERDY reached the host
+  input  logic [NUM_STREAMS-1:0]      tag_lost,             // NRDY, EOB or ERDY lost to a link reset
   output logic [1:0]                  launch_kind,
   output logic [1:0]                  launch_stream,
   output logic [4:0]                  launch_seq,
@@ -59,7 +60,7 @@ module burst_scheduler
   logic [4:0]  credit_q      [NUM_STREAMS];
   logic        halted_q      [NUM_STREAMS];
   logic        erdy_owed_q   [NUM_STREAMS];  // NRDY or EOB sent or core reset, ERDY not yet
-  logic        erdy_open_q   [NUM_STREAMS];  // ERDY launched, no credit or clear halt since
+  logic        host_flow_q   [NUM_STREAMS];  // host in flow control, as ended packets show
   logic        nrdy_due_q    [NUM_STREAMS];
   logic        stall_due_q   [NUM_STREAMS];
   logic [1:0]  line_bank_q   [NUM_STREAMS][NUM_BANKS];
@@ -85,7 +86,7 @@ module burst_scheduler
   logic [4:0]  credit_d      [NUM_STREAMS];
   logic        halted_d      [NUM_STREAMS];
   logic        erdy_owed_d   [NUM_STREAMS];
-  logic        erdy_open_d   [NUM_STREAMS];
+  logic        host_flow_d   [NUM_STREAMS];
   logic        nrdy_due_d    [NUM_STREAMS];
   logic        stall_due_d   [NUM_STREAMS];
   logic [1:0]  line_bank_d   [NUM_STREAMS][NUM_BANKS];
@@ -222,7 +223,7 @@ module burst_scheduler
       credit_d[s]     = credit_q[s];
       halted_d[s]     = halted_q[s];
       erdy_owed_d[s]  = erdy_owed_q[s];
-      erdy_open_d[s]  = erdy_open_q[s];
+      host_flow_d[s]  = host_flow_q[s];
       nrdy_due_d[s]   = nrdy_due_q[s];
       stall_due_d[s]  = stall_due_q[s];
       line_bank_d[s]  = line_bank_q[s];
@@ -235,14 +236,18 @@ module burst_scheduler
     last_grant_d      = last_grant_q;
     ack_drop_d        = 1'b0;
 
-    // PACKETS LOST TO A LINK RESET
-    // A lost NRDY or EOB never put the host in flow control. A lost ERDY is owed again, unless
-    // the host has granted credit since it was launched, which shows that it has left flow control.
+    // PACKETS ENDED AND LOST
+    // A stream that lost an NRDY, EOB or ERDY to a link reset owes ERDY exactly when the packets
+    // that reached the host left it in flow control. A credit-granting ACK leaves the bit alone,
+    // because it may have been sent for an earlier packet before the EOB packet arrived.
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      if (flow_control_lost[s]) begin
-        erdy_owed_d[s] = 1'b0;
-      end else if (erdy_lost[s] && erdy_open_q[s]) begin
-        erdy_owed_d[s] = 1'b1;
+      if (flow_control_ended[s]) begin
+        host_flow_d[s] = 1'b1;
+      end else if (erdy_ended[s]) begin
+        host_flow_d[s] = 1'b0;
+      end
+      if (tag_lost[s]) begin
+        erdy_owed_d[s] = host_flow_d[s];
       end
     end
 
@@ -270,10 +275,6 @@ module burst_scheduler
         end
       end else if (ack_hit[s] && !ack_in_window[s]) begin
         ack_drop_d = 1'b1;
-      end
-
-      if (ack_hit[s] && (halted_q[s] || ack_in_window[s]) && ack_nump != 5'd0) begin
-        erdy_open_d[s] = 1'b0;
       end
 
       // Clear-halt retires the whole window like an acknowledgment of every packet.
@@ -395,7 +396,6 @@ module burst_scheduler
         end else if (erdy_owed_d[s] && (halted_d[s] || has_data[s])) begin
           launch_kind_d  = KIND_ERDY;
           erdy_owed_d[s] = 1'b0;
-          erdy_open_d[s] = 1'b1;
         end else begin
           launch_kind_d = KIND_DATA;
           count_after   = line_count_d[s];
@@ -458,7 +458,7 @@ module burst_scheduler
       if (cfg_clear_halt[s]) begin
         halted_d[s]    = 1'b0;
         erdy_owed_d[s] = 1'b0;
-        erdy_open_d[s] = 1'b0;
+        host_flow_d[s] = 1'b0;
         stall_due_d[s] = 1'b0;
         nrdy_due_d[s]  = 1'b0;
         head_d[s]      = 5'd0;
@@ -500,7 +500,7 @@ module burst_scheduler
         credit_q[s]     <= 5'd0;
         halted_q[s]     <= 1'b1;
         erdy_owed_q[s]  <= 1'b1;
-        erdy_open_q[s]  <= 1'b0;
+        host_flow_q[s]  <= 1'b1;
         nrdy_due_q[s]   <= 1'b0;
         stall_due_q[s]  <= 1'b0;
         line_count_q[s] <= 3'd0;
@@ -526,7 +526,7 @@ module burst_scheduler
       credit_q          <= credit_d;
       halted_q          <= halted_d;
       erdy_owed_q       <= erdy_owed_d;
-      erdy_open_q       <= erdy_open_d;
+      host_flow_q       <= host_flow_d;
       nrdy_due_q        <= nrdy_due_d;
       stall_due_q       <= stall_due_d;
       line_bank_q       <= line_bank_d;
@@ -640,7 +640,7 @@ module burst_scheduler
 
   // A verdict on packets lost to a link reset comes while the packetizer holds every ready bit low
   no_grant_at_verdict : assert property (@(posedge clk_core) disable iff (!checks_armed)
-    (flow_control_lost | erdy_lost) != '0 |-> grantable == '0);
+    tag_lost != '0 |-> grantable == '0);
 
   line_fits_bank : assert property (@(posedge clk_core) disable iff (!checks_armed)
     line_done_valid |-> line_done_bytes <= 13'd4096);

@@ -202,12 +202,14 @@ module link_transmit (
   // PACKET END COUNT
   // Only the core reset clears the count, so that the core can still read it after a link
   // reset. A last word left on the port by a core reset can be taken once the count runs
-  // again, and it is not counted, because the core has forgotten its packet.
+  // again, and it is not counted, because the core has forgotten its packet. The count is
+  // held in Gray code alone: a link reset asserted close to an edge can then only leave the
+  // old or the new count, since one bit changes at an increment.
   logic       core_reset_seen_n;
   logic       count_rst_n;
   logic       packet_end;
-  logic [3:0] end_count;
-  logic [3:0] end_count_next;
+  logic [3:0] end_binary;
+  logic [3:0] end_binary_next;
 
   sync_2ff u_core_reset_sync (
     .clk   (clk_link),
@@ -216,17 +218,16 @@ module link_transmit (
     .q     (core_reset_seen_n)
   );
 
-  assign count_rst_n    = core_reset_seen_n | scan_mode;
-  assign packet_end     = ltx_valid & ltx_ready & port.last & ~port.aborted & port_current;
-  assign end_count_next = end_count + 4'd1;
+  assign count_rst_n     = core_reset_seen_n | scan_mode;
+  assign packet_end      = ltx_valid & ltx_ready & port.last & ~port.aborted & port_current;
+  assign end_binary      = {end_gray[3], ^end_gray[3:2], ^end_gray[3:1], ^end_gray};
+  assign end_binary_next = end_binary + 4'd1;
 
   always_ff @(posedge clk_link or negedge count_rst_n) begin
     if (!count_rst_n) begin
-      end_count <= 4'd0;
-      end_gray  <= 4'd0;
+      end_gray <= 4'd0;
     end else if (packet_end) begin
-      end_count <= end_count_next;
-      end_gray  <= end_count_next ^ (end_count_next >> 1);
+      end_gray <= end_binary_next ^ (end_binary_next >> 1);
     end
   end
 

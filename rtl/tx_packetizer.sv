@@ -10,8 +10,9 @@ module tx_packetizer #(
   input  logic                        launch_valid,
   output logic                        launch_ready,
   output logic [NUM_STREAMS-1:0]      launch_ready_stream,
-  output logic [NUM_STREAMS-1:0]      flow_control_lost,
-  output logic [NUM_STREAMS-1:0]      erdy_lost,
+  output logic [NUM_STREAMS-1:0]      flow_control_ended,   // last tag ended this cycle: NRDY or EOB
+  output logic [NUM_STREAMS-1:0]      erdy_ended,           // last tag ended this cycle: ERDY
+  output logic [NUM_STREAMS-1:0]      tag_lost,             // NRDY, EOB or ERDY lost to a link reset
   input  logic [1:0]                  launch_kind,
   input  logic [1:0]                  launch_stream,
   input  logic [4:0]                  launch_seq,
@@ -303,31 +304,26 @@ module tx_packetizer #(
     end
   end
 
-  // PACKETS LOST TO A LINK RESET
-  // Nothing is accepted at the link port while the link domain is in reset, so the end count
-  // has settled long before the flush ends. For each stream the oldest lost tag that is not
-  // TAG_NONE decides, and the verdict is taken from the cycle before and reported once, in the
-  // cycle in which the flush ends.
-  logic [NUM_STREAMS-1:0] flow_control_first;
-  logic [NUM_STREAMS-1:0] erdy_first;
-  logic [NUM_STREAMS-1:0] flow_control_verdict;
-  logic [NUM_STREAMS-1:0] erdy_verdict;
+  // PACKETS ENDED
+  // The tags from the retire count up to the end count belong to packets whose last word the
+  // link port has accepted since the cycle before. For each stream the newest of them that is
+  // not TAG_NONE tells the scheduler whether the host is now in flow control.
+  logic [3:0] tag_retire;
+  logic [3:0] ended;
+
+  assign ended = end_count - tag_retire;
 
   always_comb begin
-    logic [2:0]             index;
-    logic [NUM_STREAMS-1:0] decided;
+    logic [2:0] index;
 
-    flow_control_first = '0;
-    erdy_first         = '0;
-    decided            = '0;
+    flow_control_ended = '0;
+    erdy_ended         = '0;
     for (int age = 0; age < 8; age++) begin
-      index = end_count[2:0] + 3'(age);
+      index = tag_retire[2:0] + 3'(age);
       for (int stream = 0; stream < NUM_STREAMS; stream++) begin
-        if (4'(age) < outstanding && tag_stream[index] == 2'(stream)
-            && tag_kind[index] != TAG_NONE && !decided[stream]) begin
-          decided[stream]            = 1'b1;
-          flow_control_first[stream] = tag_kind[index] == TAG_FLOW_CONTROL;
-          erdy_first[stream]         = tag_kind[index] == TAG_ERDY;
+        if (4'(age) < ended && tag_stream[index] == 2'(stream) && tag_kind[index] != TAG_NONE) begin
+          flow_control_ended[stream] = tag_kind[index] == TAG_FLOW_CONTROL;
+          erdy_ended[stream]         = tag_kind[index] == TAG_ERDY;
         end
       end
     end
@@ -335,16 +331,43 @@ module tx_packetizer #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      flow_control_verdict <= '0;
-      erdy_verdict         <= '0;
+      tag_retire <= 4'd0;
     end else begin
-      flow_control_verdict <= flow_control_first;
-      erdy_verdict         <= erdy_first;
+      tag_retire <= end_count;
     end
   end
 
-  assign flow_control_lost = flush_ended ? flow_control_verdict : '0;
-  assign erdy_lost         = flush_ended ? erdy_verdict : '0;
+  // PACKETS LOST TO A LINK RESET
+  // Nothing is accepted at the link port while the link domain is in reset, so the end count
+  // has settled long before the flush ends. The streams with a tag other than TAG_NONE that
+  // has not ended are taken from the cycle before and reported once, in the cycle in which
+  // the flush ends.
+  logic [NUM_STREAMS-1:0] open_tags;
+  logic [NUM_STREAMS-1:0] lost_verdict;
+
+  always_comb begin
+    logic [2:0] index;
+
+    open_tags = '0;
+    for (int age = 0; age < 8; age++) begin
+      index = end_count[2:0] + 3'(age);
+      for (int stream = 0; stream < NUM_STREAMS; stream++) begin
+        if (4'(age) < outstanding && tag_stream[index] == 2'(stream) && tag_kind[index] != TAG_NONE) begin
+          open_tags[stream] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      lost_verdict <= '0;
+    end else begin
+      lost_verdict <= open_tags;
+    end
+  end
+
+  assign tag_lost = flush_ended ? lost_verdict : '0;
 
   // The bits are registered from this cycle's state, so they miss a launch that
   // fires in the next cycle. The scheduler leaves out the stream of its own

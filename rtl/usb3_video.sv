@@ -438,8 +438,9 @@ module usb3_video
   logic [2:0]  launch_packet;
   logic [10:0] launch_bytes;
   logic        launch_eob;
-  logic [NUM_STREAMS-1:0] flow_control_lost;
-  logic [NUM_STREAMS-1:0] erdy_lost;
+  logic [NUM_STREAMS-1:0] flow_control_ended;
+  logic [NUM_STREAMS-1:0] erdy_ended;
+  logic [NUM_STREAMS-1:0] tag_lost;
   logic        ack_drop_valid;
   logic [1:0]  ack_drop_stream;
 
@@ -461,8 +462,9 @@ module usb3_video
     .launch_valid       (launch_valid),
     .launch_ready       (launch_ready),
     .launch_ready_stream (launch_ready_stream),
-    .flow_control_lost  (flow_control_lost),
-    .erdy_lost          (erdy_lost),
+    .flow_control_ended (flow_control_ended),
+    .erdy_ended         (erdy_ended),
+    .tag_lost           (tag_lost),
     .launch_kind        (launch_kind),
     .launch_stream      (launch_stream),
     .launch_seq         (launch_seq),
@@ -550,8 +552,9 @@ module usb3_video
     .launch_valid       (launch_valid),
     .launch_ready       (launch_ready),
     .launch_ready_stream (launch_ready_stream),
-    .flow_control_lost  (flow_control_lost),
-    .erdy_lost          (erdy_lost),
+    .flow_control_ended (flow_control_ended),
+    .erdy_ended         (erdy_ended),
+    .tag_lost           (tag_lost),
     .launch_kind        (launch_kind),
     .launch_stream      (launch_stream),
     .launch_seq         (launch_seq),
