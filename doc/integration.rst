@@ -59,6 +59,18 @@ stream, and firmware must program the core-side registers again (see the
 programming sequence). A link reset alone loses the packets in flight, which
 the host asks for again.
 
+Two duties fall on the link layer, because the block takes the acceptance of
+a packet's last word on ``ltx`` as the host's receipt of it when it decides
+what a stream owes after a link reset:
+
+* ``rst_link_n`` must be asserted from a ``clk_link`` register. An assertion
+  within the setup time of the ``clk_link`` edge that accepts a last word
+  could let the link layer and the block's count of accepted packets see
+  that edge differently, and a host in flow control could then miss its
+  ERDY.
+* Every packet whose last word ``ltx`` accepted must reach the host, or be
+  retried by the link layer until it does, across the link reset too.
+
 
 Port budgets
 ------------
