@@ -83,6 +83,10 @@ foreach inst [$block getInsts] {
     lassign [bin_of $x $y] i j
     set used($i,$j) [expr {$used($i,$j) + double([$master getWidth]) * [$master getHeight]}]
     if {[$inst getSourceType] in {TIMING DIST}} continue
+
+    # Global placement leaves a few cells over the macros, and legalization moves them out to
+    # the nearest rows, which the bins around the macros already cover.
+    if {$blocked($i,$j) > 0.5 * $bin * $bin} continue
     dict set logic_bins "$i,$j" 1
     lappend points $x $y
     if {[regexp $control_pattern [$inst getName]]} {
