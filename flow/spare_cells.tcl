@@ -295,13 +295,35 @@ foreach clock {clk_link clk_fabric} {
 }
 dict set domain_spares clk_core [expr {$flop_total - [tcl::mathop::+ {*}[dict values $domain_spares]]}]
 
+# A spare flop stays in the clock region of the flops that it serves. The core trunk has a tap
+# in every region that holds a core clock pin, and a spare flop in the east region, where the
+# placer had left no core flop, added a tap at the trunk's far end and 0.6 ns to the whole
+# core tree. The regions are the clock tree's: the west end, each bank column from the gap
+# west of its macros, and the east end.
+set column_starts [lsort -integer -unique [lmap inst $macros { [$inst getBBox] xMin }]]
+set column_ends   [lsort -integer -unique [lmap inst $macros { [$inst getBBox] xMax }]]
+set column_gap    [expr {[lindex $column_starts 1] - [lindex $column_ends 0]}]
+set region_starts [concat [list [$core xMin]] [lmap start $column_starts { expr {$start - $column_gap} }] \
+    [list [lindex $column_ends end]]]
+
+proc region_index {x} {
+    for {set index [expr {[llength $::region_starts] - 1}]} {$index > 0} {incr index -1} {
+        if {$x >= [lindex $::region_starts $index]} break
+    }
+    return $index
+}
+
 proc nearest_site {x y} {
-    set best 0
+    set region [region_index $x]
+    set best ""
     set index 0
     foreach site $::sites {
         lassign [centre $site] cx cy
         set distance [expr {hypot($x - $cx, $y - $cy)}]
-        if {$index == 0 || $distance < $best_distance} { lassign [list $index $distance] best best_distance }
+        set own [expr {[region_index $cx] == $region}]
+        if {$best eq "" || ($own && !$best_own) || ($own == $best_own && $distance < $best_distance)} {
+            lassign [list $index $distance $own] best best_distance best_own
+        }
         incr index
     }
     return $best
