@@ -42,19 +42,33 @@ check() {
   echo "$name: $verdict, ${states:-0} states, $seconds s"
 }
 
-models="messages pipeline"
+# an entry is a model, or a model and its switches (flow:ONE_RETRY+PLANT_X)
+run_entry() {
+  model=${1%%:*}
+  switches=
+  name=$model
+  if [ "$model" != "$1" ]; then
+    name=$model.$(echo "${1#*:}" | tr + .)
+    switches=$(echo "${1#*:}" | tr + '\n' | sed 's/^/-D/')
+  fi
+  check "$model" "$name" $switches
+}
+
+models="messages pipeline flow flow:ONE_RETRY"
 
 if [ "${1:-}" = "--plants" ]; then
   failures=0
   for entry in messages:PLANT_EARLY_FREE messages:PLANT_NRDY_IN_FLIGHT \
                messages:PLANT_NO_RESET_ERDY messages:PLANT_NO_SEND_BUMP \
                pipeline:PLANT_LATE_ACK pipeline:PLANT_STALE_CREDIT \
-               pipeline:PLANT_EARLY_FREE; do
-    model=${entry%%:*}
-    plant=${entry#*:}
-    check "$model" "$model.$plant" "-D$plant"
+               pipeline:PLANT_EARLY_FREE \
+               flow:ONE_RETRY+PLANT_ACK_EVENT flow:ONE_RETRY+PLANT_READ_POINTER_EVENT \
+               flow:ONE_RETRY+PLANT_NRDY_KEPT flow:ONE_RETRY+PLANT_EOB_KEPT \
+               flow:ONE_RETRY+PLANT_ERDY_FORGOTTEN flow:ONE_RETRY+PLANT_CORE_RESET_CLEARS_OWED \
+               flow:ONE_RETRY+PLANT_EOB_KEEPS_CREDIT flow:ONE_RETRY+PLANT_NRDY_ON_ZERO; do
+    run_entry "$entry"
     if [ "$verdict" != ERROR ]; then
-      echo "$model.$plant: planted fault was not caught" >&2
+      echo "$name: planted fault was not caught" >&2
       failures=$((failures + 1))
     fi
   done
@@ -62,14 +76,14 @@ if [ "${1:-}" = "--plants" ]; then
 fi
 
 if [ "${1:-}" = "-D" ]; then
-  check "$3" "$3.$2" "-D$2"
+  run_entry "$3:$2"
   [ "$verdict" = PASS ]
   exit
 fi
 
 failures=0
-for model in ${*:-$models}; do
-  check "$model" "$model"
+for entry in ${*:-$models}; do
+  run_entry "$entry"
   [ "$verdict" = PASS ] || failures=$((failures + 1))
 done
 exit "$failures"
