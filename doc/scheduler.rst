@@ -332,18 +332,21 @@ withdrawn.
 Model checking
 --------------
 
-Two Murphi models, checked with rumur, stand in ``model/murphi/``.
+Three Murphi models, checked with rumur, stand in ``model/murphi/``.
 ``model/murphi/run.sh`` preprocesses each with the C preprocessor, builds the
 verifier with ``cc -O2 -mcx16 -pthread`` in ``build/model/``, runs it with 4
 threads and a limit of 300 s, and fails on any error, on a verifier that does
 not finish and on a log without a verdict. ``run.sh --plants`` checks that
 each planted fault below is caught.
 
-Both models take the smallest size at which requests collide: two streams
-sharing four banks, a window of 2 with sequence numbers modulo 4, stream 0
-writing two lines of two full packets and a zero-length packet (so its
-sequence numbers wrap and a window spans two payloads), stream 1 one line of
-one short packet, two messages in flight each way. Modulo 4 is sound for the
+The message and pipeline models take the smallest size at which requests
+collide: two streams sharing four banks, a window of 2 with sequence numbers
+modulo 4, stream 0 writing two lines of two full packets and a zero-length
+packet (so its sequence numbers wrap and a window spans two payloads),
+stream 1 one line of one short packet, two messages in flight each way. The
+flow model keeps the streams, the window and the modulus, and takes two
+lines per stream, a header queue of 2 and two ACKs in the receive FIFO.
+Modulo 4 is sound for the
 design's modulo 32 because every rule depends on sequence numbers only
 through distances from head, which are at most the window (2 here, 8 in the
 design). Any modulus above the window holds these distances exactly, and a
@@ -387,6 +390,51 @@ properties, and an assertion checks the response bound (an acknowledged
 stream with something to send is launched in its cycle when the launch
 register is free). Resets, halts and disables are left to the message model.
 
+Model of flow control across resets (``flow.m``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This model leaves out banks and line contents and follows the flow control
+through both resets. Each line is one packet, either full (1,024 bytes, so it
+can carry EOB) or short (a header-only payload or a short line). A launched
+header packet goes into the header queue, where each stream has at most one
+header waiting. The link side takes the oldest into the port, and in a later
+step the port accepts its last word, which is when the host receives it. Any
+number of steps can pass in between, as with ``ltx_ready`` held low, and a
+data packet's payload is lost with it. ACKs wait in the receive FIFO.
+
+The link reset and the core reset can each come at any step. The link reset
+empties the header queue, the port and the receive FIFO. The core keeps, per
+stream, its NRDYs, data packets with EOB and ERDYs whose last word has not
+been accepted, and the first of them decides what the stream owes, as the
+Flow control section of *Ports, packets and registers* gives. The count of
+packet ends is taken to be exact, so the model does not cover the instant
+left open when ``rst_link_n`` falls within the setup time of a
+``clk_link`` edge. The core reset empties the same queues and leaves every
+stream halted and owing ERDY. The stream of a merged ACK launches before the
+next ACK is merged, which is the response bound.
+
+The host enters flow control on an NRDY or a data packet with EOB, leaves it
+only on an ERDY and then sends an ACK that grants credit. It acknowledges a
+packet with EOB with NumP 0. It asks for a corrupted packet again, and after
+a reset it may time out a request that got no answer and send it again with
+retry, once the device has nothing more to send. The model checks:
+
+* a host in flow control always has its ERDY: once nothing of the stream is
+  in the queues or the port and the stream has nothing to launch, a host in
+  flow control finds the stream owing ERDY (invariant)
+* no ERDY reaches a host that is not in flow control. The one exception is
+  the ERDY that a core reset leaves owed, which the specification sends to
+  every stream whether or not its host was in flow control. That ERDY is
+  the only one a halted stream sends, and the model allows it as such
+* no NRDY reaches a host without a request, and no data packet arrives
+  beyond the host's credit
+
+Two resets, link or core, and two ACKs with retry are allowed per run
+(``FAULTS``, ``RETRY_LIMIT``). At this full size the model finds the missing
+ERDY given below under Open counterexamples, so it fails. With
+``ONE_RETRY`` (one ACK with retry per run) it passes, and the planted
+faults run at that size.
+
 Results
 ~~~~~~~
 
@@ -405,23 +453,43 @@ differ between runs, since the threads race to the first error.
      - result
    * - messages
      - 6,394,521
-     - 130 s
+     - 129 s
      - no error
    * - pipeline
      - 904,763
-     - 23 s
+     - 24 s
+     - no error
+   * - flow
+     - 3,139,188
+     - 10 s
+     - missing ERDY (see Open counterexamples)
+   * - flow, ``ONE_RETRY``
+     - 12,609,632
+     - 46 s
      - no error
 
-Both models abstract EOB away, together with the flow control that it starts
-and the per-stream ready bits of the packetizer. Also left out of both
-models: the third stream, windows of more than two and the payloads of up to
-five packets (covered by the unit bench), the exact line
+The message and pipeline models abstract EOB away, together with the flow
+control that it starts and the per-stream ready bits of the packetizer,
+which the flow model covers. Also left out of those two models: the third
+stream, windows of more than two and the payloads of up to five packets
+(covered by the unit bench), the exact line
 lengths and packet sizes, the ERDY NumP value, the ERDY owed again after a
 link reset (the message model's host leaves flow control after a link reset
 instead), the header-only payload, clear-halt on a stream that is
 not halted, and a disable with messages in flight (the model disables only a
 quiet stream). More than one fault in a run was cut to keep the check under
 five minutes. The host's transaction timeout is modelled only after a reset.
+
+The flow model leaves out banks, data order, the ERDY's NumP value, the
+third stream, stream disable (after a core reset it enables the streams at
+once, so no ACK is discarded for a disabled stream), the launch register and
+the packetizer's latency, and a host that leaves flow control without an
+ERDY. Rule 4 of What an ACK does (an ACK sent before the host saw the EOB
+grants nothing) is never reached at a window of 2, because EOB after an
+unacknowledged packet needs a NumP above the window, and removing it leaves
+the state count unchanged. It needs a window of at least 3, where the model
+fails on the open counterexamples within seconds with one reset and no
+corrupted packet.
 
 Assumptions on the host
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,11 +500,14 @@ them:
 * The host never withdraws credit. An ACK's SeqNum + NumP is never below that
   of the host's previous ACK for the stream, a retry included.
 * After a core or link reset the host may time out a request that got no
-  answer and repeat it as a retry. After a link reset it may also leave flow
-  control and ask again. Its timeout is far longer than the scheduler's
+  answer and repeat it as a retry. In the message model it may also leave
+  flow control after a link reset and ask again, while in the flow model it
+  waits for the ERDY. Its timeout is far longer than the scheduler's
   response, so it never times out while an answer is still due.
-* A host in flow control accepts a second NRDY, and a host that saw a reset
-  ignores an ERDY outside flow control.
+* The host acknowledges a data packet with EOB with NumP 0.
+* A host in flow control accepts a second NRDY. In the message model a host
+  that saw a reset ignores an ERDY outside flow control, and the flow model
+  allows only the ERDY that a core reset leaves owed.
 * ClearFeature(ENDPOINT_HALT) is issued only after the STALL has been
   received, and the host sends no ACK to the stream until firmware has
   cleared the halt.
@@ -500,6 +571,75 @@ They are switches of the same kind.
      - ``PLANT_LATE_ACK``
      - stream chosen from the registered state, before the merge
      - "acknowledged stream not launched in its cycle", 4 steps
+   * - flow
+     - ``PLANT_ACK_EVENT``
+     - the host's ACK tells the stream that its NRDY, EOB or ERDY arrived
+     - "host in flow control has its ERDY", 10 steps (the ACK of an EOB
+       packet dropped from the receive FIFO)
+   * - flow
+     - ``PLANT_READ_POINTER_EVENT``
+     - the header leaving the header queue tells it, the release 1.1 rule
+     - the same, 10 steps (an ERDY waiting at the port)
+   * - flow
+     - ``PLANT_NRDY_KEPT``
+     - a lost NRDY leaves the ERDY owed (F2)
+     - "ERDY outside flow control", 10 steps
+   * - flow
+     - ``PLANT_EOB_KEPT``
+     - a lost data packet with EOB leaves the ERDY owed (F1)
+     - the same, 11 steps
+   * - flow
+     - ``PLANT_ERDY_FORGOTTEN``
+     - a lost ERDY is not owed again
+     - "host in flow control has its ERDY", 8 steps
+   * - flow
+     - ``PLANT_CORE_RESET_CLEARS_OWED``
+     - a core reset clears the owed ERDY (review row L4)
+     - the same, 6 steps
+   * - flow
+     - ``PLANT_EOB_KEEPS_CREDIT``
+     - after EOB the stream keeps its credit and sends data ahead of ERDY
+     - "data packet beyond the granted credit", 15 steps
+   * - flow
+     - ``PLANT_NRDY_ON_ZERO``
+     - an ACK with NumP 0 to an empty stream is answered with NRDY
+     - "NRDY without a request" (10 steps) or the flow-control invariant,
+       whichever thread reaches it first
+
+The flow plants run with ``ONE_RETRY``.
+
+Open counterexamples
+~~~~~~~~~~~~~~~~~~~~
+
+The flow model finds two ways in which the rules as specified leave a host
+in flow control without its ERDY. Both start from a retry ACK that crosses a
+data packet with EOB of the same sequence number, so that two copies of
+that packet are in flight. The rules stand as specified until these are
+settled, and each trace is a bench case.
+
+* Retry crossing EOB (window 3 with one link reset, 14 steps, or window 2
+  with one link reset and one corrupted packet, 18 steps). ACK (0, 3), and
+  stream 0 sends packet 0, which is short. The host's ACK (1, 2) is dropped
+  by a link reset, and the stream keeps a credit of 2. The host times out
+  and sends ACK (1, 2) with retry. A full line completes, and packet 1 goes
+  out with EOB, so the stream owes ERDY. The retry is then merged. It gives
+  the stream something to send (packet 1 again), so the owed ERDY is
+  cancelled. The host receives packet 1 with EOB, enters flow control and
+  sends ACK (2, 0), which is merged before packet 1 is sent again. Send
+  moves to 2, the credit is 0, and nothing is owed.
+* Second link reset across the resend (window 3 with two link resets, 15
+  steps). As above, but packet 1 is sent again, with EOB, once the first
+  copy has left the header queue, so the stream owes ERDY again. The host
+  receives the first copy and enters flow control. A second link reset
+  then loses the second copy in the header queue together with the ACK
+  (2, 0). The first lost packet of the stream is a data packet with EOB, so
+  the stream owes no ERDY, though the host did enter flow control through
+  the first copy.
+
+In the design, the second copy is launched within a few core cycles of the
+first copy leaving the header queue, long before a full packet ends, which
+closes the first case in practice but not the second. The model with that
+timing added still fails on the second case.
 
 Bench tests from the counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -525,3 +665,13 @@ Each rule above is to be covered at the ports by the top-level testbench:
 * Response bound: an ACK that grants credit to a stream with a complete line,
   while another stream is bursting, gives ``launch_valid`` for the
   acknowledged stream in the next cycle when the launch register is free.
+* Link reset across NRDY and EOB: an NRDY, and separately a full packet with
+  EOB, with ``ltx_ready`` held low on the last word when ``rst_link_n`` is
+  asserted. No ERDY may follow. The same with ``ltx_ready`` high on the last
+  word one edge before the reset, after which the ERDY must follow when a
+  line completes.
+* Link reset across ERDY: an ERDY waiting at the port when the link reset
+  comes is sent again. With a clear halt, or an ACK that grants credit,
+  taken after its launch, it is not, and neither is it for an NRDY queued
+  behind it.
+* The two open counterexamples above, step by step as traced.
