@@ -73,6 +73,8 @@ each other, and only these paths cross:
   handshake, interrupt events as toggles
 * reset state: each domain's synchronized reset into the domains that must
   see it (``sync_2ff``), for the crossing flush and the STATUS bits
+* link to core: the count of packets whose last word the link port accepted
+  (4 bits), Gray-coded through a two-flop synchronizer
 
 ``rst_core_n`` and ``rst_link_n`` are released through ``reset_sync`` in
 their own domain. ``rst_fabric_n`` is the fabric's bus reset, already
@@ -571,6 +573,79 @@ One waiting header per stream still keeps a burst back to back, because the
 next data packet is launched as soon as the link side takes the current
 header, about 130 link cycles before it is needed. The read controller's
 descriptor queue has one entry per header queue entry.
+
+Packet ends at the port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A stream owes ERDY once the host is in flow control, and the host enters it
+only by receiving an NRDY or a data packet with EOB. The one event on our
+side that shows receipt is the acceptance of the packet's last word at the
+link port. The host's ACK cannot serve, because a host never acknowledges an
+NRDY and a link reset can drop the ACK of an EOB packet in the receive FIFO.
+The header queue's read pointer cannot serve either, because it moves when
+word 1 of the header is taken, and the payload and the last word can still
+be lost at the port while ``ltx_ready`` is low (faults F1 and F2 of release
+1.1, review rows L1 and L2).
+
+* The link side counts last words accepted at the port (``ltx_valid``,
+  ``ltx_ready`` and ``ltx_last`` high, ``ltx_abort`` low) in a 4-bit Gray
+  register (``u_link_transmit.end_gray``) that is incremented in Gray code.
+  Only one bit changes at an increment, so a link reset asserted close to
+  an edge leaves the old or the new count, never a torn one.
+* Every word in the port register or skid buffer when the core's flush
+  starts is marked not to be counted. A last word that waits with
+  ``ltx_ready`` low through a core reset is still offered, and is accepted
+  after the count's clear has been released, so without the mark the count
+  would run one ahead of the core's table for good.
+* The count is not cleared by the link reset. It is cleared by the core
+  reset as the link domain sees it, through a ``sync_2ff`` that the core
+  reset clears at once, like each FIFO side watching the other's reset. The
+  core side's two synchronizer flops are cleared by the core reset alone.
+* The core writes a tag for every packet at its launch into the
+  packetizer (stream, and whether the packet is an NRDY, a data packet with
+  EOB or an ERDY) into an 8-entry table, with a 4-bit write count. The
+  scheduler changes the owed ERDY at that launch, so a header that a link
+  reset drops in the packetizer's two header stages, before the header
+  queue, must still leave an open tag. The entries from the synchronized
+  end count up to the write count are the packets not yet known to have
+  ended.
+* A link reset empties the header queue and the payload FIFO, and ``ltx``
+  accepts nothing while the link domain is in reset, so the count stops
+  when ``rst_link_n`` is asserted. The core sees the link domain in reset
+  at once and its release two to three core cycles after ``rst_link_n``
+  rises, so when the core-side flush ends the synchronizer has carried the
+  stopped count for at least two core cycles and it is final. In that
+  cycle the core resolves the open tags. Each stream keeps one bit of the
+  host's flow-control state as the ended packets show it: a tag of an
+  NRDY or EOB packet that ends sets it, an ERDY's clears it, a core reset
+  sets it and a clear halt clears it. A stream with an open NRDY, EOB or
+  ERDY tag at the resolution owes ERDY exactly when that bit is set. The
+  table is then emptied by loading the write count with the end count, and
+  the packetizer accepts no launch in that cycle.
+* The bit, not the first lost tag, decides, because a retry can leave two
+  copies of one sequence number in flight. The first copy can reach the
+  host with EOB and the copy sent again be lost, and the host is then in
+  flow control although the first lost tag is an EOB packet.
+* A credit-granting ACK does not change the bit. An ACK taken after an
+  ERDY's launch may have been sent for an earlier packet before the host
+  received an EOB packet, and the host is then still in flow control. The
+  price is the one duplicate ERDY that the specification allows, to a host
+  that asked again on its own before the reset.
+
+The table never holds more than 8 open tags. The packetizer accepts a
+launch only while the queue's level, as its synchronized read pointer shows
+it, plus its own two header stages is below 4, so at most 4 launched
+headers have not been seen taken. The link side starts a header only after the previous packet's last word has gone to
+the port, so at most one taken packet has not ended. A packet takes at
+least two link cycles, so at most two more end within the three core cycles
+that the end count's synchronizer lags. That is 7 at most, and the RTL
+asserts the bound of 8.
+
+The response path does not change. The scheduler's per-stream header ready
+still follows the header queue's level, so ``ack_to_header_cycles`` stays
+at 4 of 10, and the resolution adds no logic to the credit and sequence
+loop. The resolution cycle cannot launch, because the per-stream ready bits
+are registered from the flush.
 
 Receive FIFO
 ~~~~~~~~~~~~
