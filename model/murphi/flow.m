@@ -1,7 +1,11 @@
 -- SIZES
 const
   NUM_STREAMS : 2;
+#ifdef WINDOW3
+  WINDOW      : 3;
+#else
   WINDOW      : 2;    -- design has 8
+#endif
   SEQ_MOD     : 4;    -- design has 32
   LINES       : 2;    -- lines written per stream
   QUEUE_DEPTH : 2;    -- header queue, design has 4
@@ -12,6 +16,12 @@ const
   RETRY_LIMIT : 1;
 #else
   RETRY_LIMIT : 2;    -- ACKs with retry per run
+#endif
+
+  EARLY_ASKS  : 1;    -- host asks again in flow control, per run
+
+#if defined(PLANT_FIRST_LOST) || defined(PLANT_ACK_CANCELS)
+#define TRACK_GRANTED
 #endif
 
 type
@@ -45,8 +55,9 @@ type
   pending_t : record
     kind    : kind_t;
     seq     : seq_t;     -- DP
-    halted  : boolean;   -- ERDY
+#ifdef TRACK_GRANTED
     granted : boolean;   -- ERDY, credit or clear halt taken since its launch
+#endif
   end;
 
   stream_state_t : record
@@ -59,6 +70,7 @@ type
     queue     : array [0..LINES-1] of boolean;      -- line is one full packet
     queued    : line_t;
     owed      : boolean;                            -- ERDY owed
+    host_flow : boolean;                            -- as the ended packets show
     nrdy_due  : boolean;
     stall_due : boolean;
     pending   : array [0..PENDING-1] of pending_t;
@@ -70,6 +82,7 @@ type
     expected : seq_t;
     grant    : count_t;
     timeout  : boolean;   -- a reset may have lost the answer to a request
+    asked    : boolean;   -- asked again in flow control, before its ERDY
   end;
 
 -- STATE
@@ -81,11 +94,13 @@ var
   header_count : 0..QUEUE_DEPTH;
   port        : packet_t;       -- taken from the queue, last word not accepted
   port_busy   : boolean;
+  port_hold   : boolean;        -- the port's stream launches before it ends
   up          : array [0..UP_DEPTH-1] of ack_t;         -- receive FIFO
   up_count    : 0..UP_DEPTH;
   faults_left : 0..FAULTS;
   answering   : 0..NUM_STREAMS; -- NUM_STREAMS is none
   retries     : 0..RETRY_LIMIT; -- ACKs with retry sent
+  early_asks  : 0..EARLY_ASKS;
 
 -- FUNCTIONS
 function distance(first : seq_t; last : seq_t) : seq_t;
@@ -193,9 +208,10 @@ begin
   e.kind := p.kind;
   if p.kind = DP then
     e.seq := p.seq;
+#ifdef TRACK_GRANTED
   elsif p.kind = ERDY then
-    e.halted := p.halted;
     e.granted := false;
+#endif
   endif;
   if device[s].pending_count < PENDING then
     device[s].pending[device[s].pending_count] := e;
@@ -206,6 +222,7 @@ end;
 -- the oldest flow-control packet of the stream has been received
 procedure confirm(s : stream_t);
 begin
+  device[s].host_flow := device[s].pending[0].kind != ERDY;
   for i : 0..PENDING-2 do
     if i + 1 < device[s].pending_count then
       device[s].pending[i] := device[s].pending[i + 1];
@@ -219,11 +236,13 @@ end;
 
 procedure mark_granted(s : stream_t);
 begin
+#ifdef TRACK_GRANTED
   for i : 0..PENDING-1 do
     if i < device[s].pending_count & device[s].pending[i].kind = ERDY then
       device[s].pending[i].granted := true;
     endif;
   endfor;
+#endif
 end;
 
 function flow_packet(p : packet_t) : boolean;
@@ -237,6 +256,7 @@ begin
   host[s].expected := 0;
   host[s].grant := 0;
   host[s].timeout := false;
+  host[s].asked := false;
 end;
 
 procedure clear_stream(s : stream_t);
@@ -257,6 +277,7 @@ begin
     clear_stream(s);
     device[s].halted := false;
     device[s].owed := false;
+    device[s].host_flow := false;
     undefine device[s].queue;
     device[s].queued := 0;
     clear_pending(s);
@@ -267,11 +288,13 @@ begin
   header_count := 0;
   undefine port;
   port_busy := false;
+  port_hold := false;
   undefine up;
   up_count := 0;
   faults_left := FAULTS;
   answering := NUM_STREAMS;
   retries := 0;
+  early_asks := 0;
 end;
 
 -- LINE WRITER
@@ -344,6 +367,7 @@ ruleset s : stream_t do
     push_header(p);
     if flow_packet(p) then add_pending(s, p); endif;
     answering := NUM_STREAMS;
+    if port_busy & port.stream = s then port_hold := false; endif;
   end;
 end;
 
@@ -429,6 +453,9 @@ begin
 end;
 
 -- LINK SIDE
+-- A full packet takes at least 131 link cycles at the port, and a stream
+-- that is ready to launch when its header is taken launches within a few
+-- core cycles, before that packet's last word is accepted.
 rule "header taken from the queue"
   !port_busy & header_count > 0
 ==>
@@ -436,6 +463,9 @@ begin
   port := headers[0];
   port_busy := true;
   pop_header();
+#ifndef UNTIMED
+  port_hold := port.kind = DP & port.full & can_launch(port.stream);
+#endif
 #ifdef PLANT_READ_POINTER_EVENT
   if flow_packet(port) then confirm(port.stream); endif;
 #endif
@@ -446,6 +476,7 @@ end;
 ruleset n : 0..WINDOW; bad : boolean do
   rule "last word accepted"
     port_busy & up_count < UP_DEPTH &
+    !(port_hold & can_launch(port.stream)) &
     (bad -> port.kind = DP & n > 0 & retries < RETRY_LIMIT) &
     -- the host never withdraws credit
     (port.kind = DP & !bad & !port.eob -> n + 1 >= host[port.stream].grant) &
@@ -460,6 +491,7 @@ ruleset n : 0..WINDOW; bad : boolean do
     p := port;
     undefine port;
     port_busy := false;
+    port_hold := false;
 #if !defined(PLANT_ACK_EVENT) && !defined(PLANT_READ_POINTER_EVENT)
     if flow_packet(p) then confirm(p.stream); endif;
 #endif
@@ -481,6 +513,7 @@ ruleset n : 0..WINDOW; bad : boolean do
         h.grant := n;
         if p.eob then
           h.state := FLOW;
+          h.asked := false;
         elsif n = 0 then
           h.state := IDLE;
         else
@@ -493,16 +526,19 @@ ruleset n : 0..WINDOW; bad : boolean do
         assert h.state = WAIT | h.state = FLOW "NRDY without a request";
         h.state := FLOW;
         h.grant := 0;
+        h.asked := false;
       endif;
 
     case ERDY:
-      -- the ERDY that a core reset leaves owed may reach any host
-      assert h.state = FLOW | p.halted "ERDY outside flow control";
+      -- A host that asked again on its own ignores one ERDY, and the ERDY
+      -- that a core reset leaves owed may reach any host.
+      assert h.state = FLOW | h.asked | p.halted "ERDY outside flow control";
       if h.state = FLOW then
         push_up(p.stream, h.expected, n, false);
         h.state := WAIT;
         h.grant := n;
       endif;
+      h.asked := false;
 
     case STALL:
       h.state := HALTED;
@@ -528,6 +564,21 @@ ruleset s : stream_t; n : 1..WINDOW do
   end;
 end;
 
+#ifndef HOST_WAITS_FOR_ERDY
+ruleset s : stream_t; n : 1..WINDOW do
+  rule "host asks again in flow control"
+    host[s].state = FLOW & up_count < UP_DEPTH & early_asks < EARLY_ASKS
+  ==>
+  begin
+    push_up(s, host[s].expected, n, false);
+    early_asks := early_asks + 1;
+    host[s].state := WAIT;
+    host[s].grant := n;
+    host[s].asked := true;
+  end;
+end;
+#endif
+
 -- FIRMWARE AND RESETS
 ruleset s : stream_t do
   rule "clear halt"
@@ -543,6 +594,7 @@ ruleset s : stream_t do
     clear_stream(s);
     device[s].halted := false;
     device[s].owed := false;
+    device[s].host_flow := false;
     mark_granted(s);
     host_restart(s);
   end;
@@ -561,6 +613,7 @@ begin
 #else
     device[s].owed := true;
 #endif
+    device[s].host_flow := true;
     undefine device[s].queue;
     device[s].queued := 0;
     clear_pending(s);
@@ -570,39 +623,56 @@ begin
   header_count := 0;
   undefine port;
   port_busy := false;
+  port_hold := false;
   undefine up;
   up_count := 0;
   answering := NUM_STREAMS;
 end;
 
 -- The count of packet ends accepted at the port is exact, so every packet
--- still pending here was lost, and the first of each stream decides.
+-- still pending here was lost.
 rule "link reset"
   faults_left > 0
 ==>
-var first : pending_t;
+var flow : boolean;
+#ifdef PLANT_FIRST_LOST
+    first : pending_t;
+#endif
 begin
   faults_left := faults_left - 1;
   for s : stream_t do
     if device[s].pending_count > 0 then
+#ifdef PLANT_FIRST_LOST
       first := device[s].pending[0];
       if first.kind = ERDY then
-#ifdef PLANT_ERDY_FORGOTTEN
-        device[s].owed := false;
-#else
-        -- After a credit or a clear halt the host is not waiting for it, and
-        -- any NRDY or EOB behind it was lost as well.
         device[s].owed := !first.granted;
-#endif
-      elsif first.kind = NRDY then
-#ifndef PLANT_NRDY_KEPT
-        device[s].owed := false;
-#endif
       else
-#ifndef PLANT_EOB_KEPT
         device[s].owed := false;
-#endif
       endif;
+#else
+      flow := device[s].host_flow;
+
+      -- planted faults that count a lost packet as received
+      for i : 0..PENDING-1 do
+        if i < device[s].pending_count then
+#ifdef PLANT_NRDY_KEPT
+          if device[s].pending[i].kind = NRDY then flow := true; endif;
+#endif
+#ifdef PLANT_EOB_KEPT
+          if device[s].pending[i].kind = DP then flow := true; endif;
+#endif
+#ifdef PLANT_ERDY_FORGOTTEN
+          if device[s].pending[i].kind = ERDY then flow := false; endif;
+#endif
+#ifdef PLANT_ACK_CANCELS
+          if device[s].pending[i].kind = ERDY & device[s].pending[i].granted then
+            flow := false;
+          endif;
+#endif
+        endif;
+      endfor;
+      device[s].owed := flow;
+#endif
     endif;
     clear_pending(s);
     host[s].timeout := true;
@@ -611,6 +681,7 @@ begin
   header_count := 0;
   undefine port;
   port_busy := false;
+  port_hold := false;
   undefine up;
   up_count := 0;
   answering := NUM_STREAMS;
