@@ -7,7 +7,11 @@ const
   WINDOW      : 2;    -- design has 8
 #endif
   SEQ_MOD     : 4;    -- design has 32
+#ifdef LINES3
+  LINES       : 3;
+#else
   LINES       : 2;    -- lines written per stream
+#endif
   QUEUE_DEPTH : 2;    -- header queue, design has 4
   UP_DEPTH    : 2;    -- receive FIFO, in ACKs
   PENDING     : 2;    -- flow-control packets per stream not yet accepted
@@ -83,6 +87,9 @@ type
     grant    : count_t;
     timeout  : boolean;   -- a reset may have lost the answer to a request
     asked    : boolean;   -- asked again in flow control, before its ERDY
+#ifdef ALLOW_STRAY_ERDY
+    stray    : boolean;   -- discarded a data packet with EOB out of sequence
+#endif
   end;
 
 -- STATE
@@ -257,6 +264,9 @@ begin
   host[s].grant := 0;
   host[s].timeout := false;
   host[s].asked := false;
+#ifdef ALLOW_STRAY_ERDY
+  host[s].stray := false;
+#endif
 end;
 
 procedure clear_stream(s : stream_t);
@@ -501,6 +511,9 @@ ruleset n : 0..WINDOW; bad : boolean do
     case DP:
       if h.state = HALTED | p.seq != h.expected then
         -- stale, or out of order after a loss
+#ifdef ALLOW_STRAY_ERDY
+        if p.eob & h.state != HALTED then h.stray := true; endif;
+#endif
       elsif bad then
         push_up(p.stream, h.expected, n, true);
         retries := retries + 1;
@@ -532,7 +545,12 @@ ruleset n : 0..WINDOW; bad : boolean do
     case ERDY:
       -- A host that asked again on its own ignores one ERDY, and the ERDY
       -- that a core reset leaves owed may reach any host.
+#ifdef ALLOW_STRAY_ERDY
+      assert h.state = FLOW | h.asked | h.stray | p.halted "ERDY outside flow control";
+      h.stray := false;
+#else
       assert h.state = FLOW | h.asked | p.halted "ERDY outside flow control";
+#endif
       if h.state = FLOW then
         push_up(p.stream, h.expected, n, false);
         h.state := WAIT;

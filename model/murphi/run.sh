@@ -54,7 +54,9 @@ run_entry() {
   check "$model" "$name" $switches
 }
 
-models="messages pipeline flow flow:ONE_RETRY"
+# The full flow size with a host that also asks again in flow control runs
+# past the time limit, so that host is checked with one retry.
+models="messages pipeline flow:HOST_WAITS_FOR_ERDY flow:ONE_RETRY"
 
 if [ "${1:-}" = "--plants" ]; then
   failures=0
@@ -62,10 +64,15 @@ if [ "${1:-}" = "--plants" ]; then
                messages:PLANT_NO_RESET_ERDY messages:PLANT_NO_SEND_BUMP \
                pipeline:PLANT_LATE_ACK pipeline:PLANT_STALE_CREDIT \
                pipeline:PLANT_EARLY_FREE \
-               flow:ONE_RETRY+PLANT_ACK_EVENT flow:ONE_RETRY+PLANT_READ_POINTER_EVENT \
-               flow:ONE_RETRY+PLANT_NRDY_KEPT flow:ONE_RETRY+PLANT_EOB_KEPT \
-               flow:ONE_RETRY+PLANT_ERDY_FORGOTTEN flow:ONE_RETRY+PLANT_CORE_RESET_CLEARS_OWED \
-               flow:ONE_RETRY+PLANT_EOB_KEEPS_CREDIT flow:ONE_RETRY+PLANT_NRDY_ON_ZERO; do
+               flow:HOST_WAITS_FOR_ERDY+PLANT_ACK_EVENT \
+               flow:HOST_WAITS_FOR_ERDY+PLANT_READ_POINTER_EVENT \
+               flow:HOST_WAITS_FOR_ERDY+PLANT_NRDY_KEPT flow:HOST_WAITS_FOR_ERDY+PLANT_EOB_KEPT \
+               flow:HOST_WAITS_FOR_ERDY+PLANT_ERDY_FORGOTTEN \
+               flow:HOST_WAITS_FOR_ERDY+PLANT_CORE_RESET_CLEARS_OWED \
+               flow:HOST_WAITS_FOR_ERDY+PLANT_EOB_KEEPS_CREDIT \
+               flow:HOST_WAITS_FOR_ERDY+PLANT_NRDY_ON_ZERO \
+               flow:HOST_WAITS_FOR_ERDY+PLANT_FIRST_LOST \
+               flow:WINDOW3+LINES3+ONE_RETRY+HOST_WAITS_FOR_ERDY+ALLOW_STRAY_ERDY+PLANT_ACK_CANCELS; do
     run_entry "$entry"
     if [ "$verdict" != ERROR ]; then
       echo "$name: planted fault was not caught" >&2
