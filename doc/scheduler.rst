@@ -405,35 +405,63 @@ data packet's payload is lost with it. ACKs wait in the receive FIFO.
 The link reset and the core reset can each come at any step. The link reset
 empties the header queue, the port and the receive FIFO. The core keeps, per
 stream, its NRDYs, data packets with EOB and ERDYs whose last word has not
-been accepted, and the first of them decides what the stream owes, as the
-Flow control section of *Ports, packets and registers* gives. The count of
-packet ends is taken to be exact, so the model does not cover the instant
-left open when ``rst_link_n`` falls within the setup time of a
+been accepted, and one bit of the host's flow control as the accepted packets
+show it. An NRDY or a data packet with EOB that ends sets the bit, an ERDY
+that ends clears it, a core reset sets it and a clear halt clears it. A
+credit-granting ACK leaves it alone. At a link reset a stream that lost any
+of these packets owes ERDY exactly when its bit is set, and a stream that
+lost none keeps what it owed, as the Flow control section of *Ports, packets
+and registers* gives. The model resolves the reset in the step of the reset,
+so a clear halt in the resolution cycle is the same as one in the next step.
+The count of packet ends is taken to be exact, so the model does not cover
+the instant left open when ``rst_link_n`` falls within the setup time of a
 ``clk_link`` edge. The core reset empties the same queues and leaves every
 stream halted and owing ERDY. The stream of a merged ACK launches before the
 next ACK is merged, which is the response bound.
 
-The host enters flow control on an NRDY or a data packet with EOB, leaves it
-only on an ERDY and then sends an ACK that grants credit. It acknowledges a
-packet with EOB with NumP 0. It asks for a corrupted packet again, and after
-a reset it may time out a request that got no answer and send it again with
-retry, once the device has nothing more to send. The model checks:
+A full packet holds the port for at least 131 link cycles, while a stream
+whose header has been taken launches its next header within a few core
+cycles. The model therefore holds the last word of a full data packet while
+its stream can launch, if it could already launch when the link side took
+that packet's header. This assumes:
+
+* ``launch_ready_stream`` follows the taken header within the three core
+  cycles of the read pointer's synchronizer
+* the scheduler then launches the stream within a few core cycles, whatever
+  the other streams do, because the launch register is taken in the cycle
+  after it is loaded
+* a header slot and a descriptor slot are free, which holds because each
+  stream has at most one header waiting
+
+A stream that becomes ready only after its header was taken (a retry merged
+in the last cycles of the packet, for example) is not held. ``UNTIMED``
+removes the hold.
+
+The host enters flow control on an NRDY or a data packet with EOB, and
+leaves it on an ERDY, after which it sends an ACK that grants credit. It may
+also ask again on its own while in flow control, with an ACK that grants
+credit, and then ignores the next ERDY. It acknowledges a packet with EOB
+with NumP 0. It asks for a corrupted packet again, and after a reset it may
+time out a request that got no answer and send it again with retry, once the
+device has nothing more to send. The model checks:
 
 * a host in flow control always has its ERDY: once nothing of the stream is
   in the queues or the port and the stream has nothing to launch, a host in
   flow control finds the stream owing ERDY (invariant)
-* no ERDY reaches a host that is not in flow control. The one exception is
-  the ERDY that a core reset leaves owed, which the specification sends to
-  every stream whether or not its host was in flow control. That ERDY is
-  the only one a halted stream sends, and the model allows it as such
+* no ERDY reaches a host that is not in flow control. Two are allowed: the
+  ERDY that a core reset leaves owed, which every stream sends whether or not
+  its host was in flow control (it is the only one a halted stream sends),
+  and one ERDY to a host that asked again on its own
 * no NRDY reaches a host without a request, and no data packet arrives
   beyond the host's credit
 
-Two resets, link or core, and two ACKs with retry are allowed per run
-(``FAULTS``, ``RETRY_LIMIT``). At this full size the model finds the missing
-ERDY given below under Open counterexamples, so it fails. With
-``ONE_RETRY`` (one ACK with retry per run) it passes, and the planted
-faults run at that size.
+Two resets, link or core, two ACKs with retry and one request in flow
+control are allowed per run (``FAULTS``, ``RETRY_LIMIT``, ``EARLY_ASKS``).
+At this full size the model passed 74 million states without finishing in
+five minutes, so the full size runs with ``HOST_WAITS_FOR_ERDY`` (no request
+in flow control) and the host that asks again runs with ``ONE_RETRY``.
+``WINDOW3`` and ``LINES3`` raise the window to 3 and the lines per stream to
+3.
 
 Results
 ~~~~~~~
@@ -453,20 +481,39 @@ differ between runs, since the threads race to the first error.
      - result
    * - messages
      - 6,394,521
-     - 129 s
+     - 137 s
      - no error
    * - pipeline
      - 904,763
-     - 24 s
+     - 22 s
+     - no error
+   * - flow, ``HOST_WAITS_FOR_ERDY``
+     - 23,984,187
+     - 89 s
+     - no error
+   * - flow, ``ONE_RETRY``
+     - 51,907,434
+     - 212 s
      - no error
    * - flow
-     - 3,139,188
-     - 10 s
-     - missing ERDY (see Open counterexamples)
-   * - flow, ``ONE_RETRY``
-     - 12,609,632
-     - 46 s
+     - over 74,000,000
+     - 300 s
+     - not finished
+   * - flow, ``WINDOW3``, ``HOST_WAITS_FOR_ERDY``
+     - 8,426,299
+     - 32 s
+     - ERDY outside flow control (counterexample C3)
+   * - flow, ``WINDOW3``, ``HOST_WAITS_FOR_ERDY``, ``ALLOW_STRAY_ERDY``
+     - 59,523,606
+     - 268 s
      - no error
+   * - flow, ``UNTIMED``, ``HOST_WAITS_FOR_ERDY``
+     - 1,029,511
+     - 3 s
+     - missing ERDY (counterexample C1)
+
+Only the first four rows are part of ``run.sh``. The others are run with
+their switches, for example ``run.sh flow:WINDOW3+HOST_WAITS_FOR_ERDY``.
 
 The message and pipeline models abstract EOB away, together with the flow
 control that it starts and the per-stream ready bits of the packetizer,
@@ -483,13 +530,18 @@ five minutes. The host's transaction timeout is modelled only after a reset.
 The flow model leaves out banks, data order, the ERDY's NumP value, the
 third stream, stream disable (after a core reset it enables the streams at
 once, so no ACK is discarded for a disabled stream), the launch register and
-the packetizer's latency, and a host that leaves flow control without an
-ERDY. Rule 4 of What an ACK does (an ACK sent before the host saw the EOB
-grants nothing) is never reached at a window of 2, because EOB after an
-unacknowledged packet needs a NumP above the window, and removing it leaves
-the state count unchanged. It needs a window of at least 3, where the model
-fails on the open counterexamples within seconds with one reset and no
-corrupted packet.
+the packetizer's latency apart from the hold above, and a host that leaves
+flow control without an ERDY or its own request. Also left out:
+
+* the host's request in flow control at the full size with two retries, and
+  at window 3
+* an EOB packet after an unacknowledged packet at a window of 2, because it
+  needs a NumP above the window. So rule 4 of What an ACK does (an ACK sent
+  before the host saw the EOB grants nothing) and an ACK for an earlier
+  packet merged after the ERDY's launch are reached only at window 3, and
+  the second needs three lines as well
+* window 3 without ``ALLOW_STRAY_ERDY``, which stops at counterexample C3
+  before the rest of the space is searched
 
 Assumptions on the host
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,12 +554,13 @@ them:
 * After a core or link reset the host may time out a request that got no
   answer and repeat it as a retry. In the message model it may also leave
   flow control after a link reset and ask again, while in the flow model it
-  waits for the ERDY. Its timeout is far longer than the scheduler's
-  response, so it never times out while an answer is still due.
+  may ask again in flow control at any time. Its timeout is far longer than
+  the scheduler's response, so it never times out while an answer is still
+  due.
 * The host acknowledges a data packet with EOB with NumP 0.
 * A host in flow control accepts a second NRDY. In the message model a host
   that saw a reset ignores an ERDY outside flow control, and the flow model
-  allows only the ERDY that a core reset leaves owed.
+  allows only the two ERDYs given above.
 * ClearFeature(ENDPOINT_HALT) is issued only after the STALL has been
   received, and the host sends no ACK to the stream until firmware has
   cleared the halt.
@@ -574,23 +627,23 @@ They are switches of the same kind.
    * - flow
      - ``PLANT_ACK_EVENT``
      - the host's ACK tells the stream that its NRDY, EOB or ERDY arrived
-     - "host in flow control has its ERDY", 10 steps (the ACK of an EOB
-       packet dropped from the receive FIFO)
+     - "host in flow control has its ERDY", 6 steps (an NRDY, which the
+       host never acknowledges)
    * - flow
      - ``PLANT_READ_POINTER_EVENT``
      - the header leaving the header queue tells it, the release 1.1 rule
-     - the same, 10 steps (an ERDY waiting at the port)
+     - the same, 9 steps
    * - flow
      - ``PLANT_NRDY_KEPT``
-     - a lost NRDY leaves the ERDY owed (F2)
-     - "ERDY outside flow control", 10 steps
+     - a lost NRDY counts as received (F2)
+     - "ERDY outside flow control", 15 steps
    * - flow
      - ``PLANT_EOB_KEPT``
-     - a lost data packet with EOB leaves the ERDY owed (F1)
-     - the same, 11 steps
+     - a lost data packet with EOB counts as received (F1)
+     - the same, 13 steps
    * - flow
      - ``PLANT_ERDY_FORGOTTEN``
-     - a lost ERDY is not owed again
+     - a lost ERDY counts as received
      - "host in flow control has its ERDY", 8 steps
    * - flow
      - ``PLANT_CORE_RESET_CLEARS_OWED``
@@ -599,47 +652,72 @@ They are switches of the same kind.
    * - flow
      - ``PLANT_EOB_KEEPS_CREDIT``
      - after EOB the stream keeps its credit and sends data ahead of ERDY
-     - "data packet beyond the granted credit", 15 steps
+     - "data packet beyond the granted credit", 11 steps
    * - flow
      - ``PLANT_NRDY_ON_ZERO``
      - an ACK with NumP 0 to an empty stream is answered with NRDY
-     - "NRDY without a request" (10 steps) or the flow-control invariant,
-       whichever thread reaches it first
+     - "NRDY without a request", 15 steps
+   * - flow
+     - ``PLANT_FIRST_LOST``
+     - the first lost NRDY, EOB or ERDY of a stream decides, the previous rule
+     - "host in flow control has its ERDY", 28 steps
+       (counterexample C2)
+   * - flow
+     - ``PLANT_ACK_CANCELS``
+     - a credit-granting ACK taken after the ERDY's launch cancels the ERDY
+       owed again
+     - the same, 20 steps
 
-The flow plants run with ``ONE_RETRY``.
+The flow plants run at the full size with ``HOST_WAITS_FOR_ERDY``, except
+``PLANT_ACK_CANCELS``, which needs an ACK for an earlier packet merged after
+the ERDY's launch. It runs with ``WINDOW3``, ``LINES3``, ``ONE_RETRY``,
+``HOST_WAITS_FOR_ERDY`` and ``ALLOW_STRAY_ERDY``, and at the full size it
+is not caught. Its trace: ACK (0, 3), packet 0 short and packet 1 full with
+EOB. A line completes, the host's ACK (1, 2) for packet 0 is merged after
+the ERDY's launch, the host receives packet 1 and enters flow control, and
+a link reset loses the ERDY.
 
-Open counterexamples
-~~~~~~~~~~~~~~~~~~~~
+Counterexamples of the flow model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow model finds two ways in which the rules as specified leave a host
-in flow control without its ERDY. Both start from a retry ACK that crosses a
-data packet with EOB of the same sequence number, so that two copies of
-that packet are in flight. The rules stand as specified until these are
-settled, and each trace is a bench case.
+Three counterexamples start from a retry or a reset that leaves a data
+packet with EOB in flight twice or out of sequence. Each trace is a bench
+case.
 
-* Retry crossing EOB (window 3 with one link reset, 14 steps, or window 2
-  with one link reset and one corrupted packet, 18 steps). ACK (0, 3), and
-  stream 0 sends packet 0, which is short. The host's ACK (1, 2) is dropped
-  by a link reset, and the stream keeps a credit of 2. The host times out
-  and sends ACK (1, 2) with retry. A full line completes, and packet 1 goes
-  out with EOB, so the stream owes ERDY. The retry is then merged. It gives
-  the stream something to send (packet 1 again), so the owed ERDY is
-  cancelled. The host receives packet 1 with EOB, enters flow control and
-  sends ACK (2, 0), which is merged before packet 1 is sent again. Send
-  moves to 2, the credit is 0, and nothing is owed.
-* Second link reset across the resend (window 3 with two link resets, 15
-  steps). As above, but packet 1 is sent again, with EOB, once the first
-  copy has left the header queue, so the stream owes ERDY again. The host
-  receives the first copy and enters flow control. A second link reset
-  then loses the second copy in the header queue together with the ACK
-  (2, 0). The first lost packet of the stream is a data packet with EOB, so
-  the stream owes no ERDY, though the host did enter flow control through
-  the first copy.
-
-In the design, the second copy is launched within a few core cycles of the
-first copy leaving the header queue, long before a full packet ends, which
-closes the first case in practice but not the second. The model with that
-timing added still fails on the second case.
+* C1, retry crossing EOB, closed by timing (``UNTIMED``, 21 steps).
+  ACK (0, 2), and packet 0 goes out short. A link reset drops the host's
+  ACK (1, 1), and the host times out and sends ACK (1, 2) with retry. A
+  full line completes, and packet 1 goes out on the last credit, without
+  EOB. It arrives corrupted, so the host sends a second retry. The first
+  retry is merged and packet 1 is sent again with EOB, and the second is
+  merged while the second copy waits in the header queue. It gives the
+  stream packet 1 to send again, so the owed ERDY is cancelled. The second
+  copy reaches the host with EOB, the host enters
+  flow control and sends ACK (2, 0), which is merged before packet 1 is
+  sent a third time, and nothing is owed. In the design the third copy is
+  launched within a few core cycles of the second copy's header being
+  taken, about 130 link cycles before its last word, and it carries EOB
+  again. With the hold the model passes.
+* C2, second link reset across the resend, closed by the rule
+  (``PLANT_FIRST_LOST``). As C1 up to the third copy, which is launched
+  with EOB while the second copy is at the port. The host receives the
+  second copy and enters flow control, and a link reset then loses the
+  third copy together with the ACK (2, 0). Under the first-lost rule the
+  stream owes no ERDY. The host flow-control bit was set by the second
+  copy, so the stream now owes it.
+* C3, ERDY to a host that discarded an EOB packet, open (window 3,
+  29 steps). ACK (0, 3) on stream 1, and packet 0 goes out short. A link
+  reset loses packet 0 in the header queue. A full line completes, and
+  packet 1 goes out with EOB on the credit left. Its last word is
+  accepted, so the bit is set, but the host discards it because it still
+  waits for packet 0. The host times out and sends ACK (0, 3) with retry,
+  and packets 0 and 1 are sent again, packet 1 with EOB. Packet 0 arrives
+  corrupted and the host's retry cancels the owed ERDY, then a second link
+  reset loses packet 1's second copy. The bit is set, so the stream owes
+  ERDY, and the ERDY reaches a host that is not in flow control and did not
+  ask again. The specification allows no such ERDY. A missing ERDY is not
+  possible here, so ``ALLOW_STRAY_ERDY`` lets the host ignore it, and with
+  it window 3 passes.
 
 Bench tests from the counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -671,7 +749,10 @@ Each rule above is to be covered at the ports by the top-level testbench:
   word one edge before the reset, after which the ERDY must follow when a
   line completes.
 * Link reset across ERDY: an ERDY waiting at the port when the link reset
-  comes is sent again. With a clear halt, or an ACK that grants credit,
-  taken after its launch, it is not, and neither is it for an NRDY queued
-  behind it.
-* The two open counterexamples above, step by step as traced.
+  comes is sent again, also when an ACK that grants credit was taken after
+  its launch. With a clear halt taken after its launch it is not.
+* ACK after the ERDY's launch: the trace of ``PLANT_ACK_CANCELS`` above,
+  after which the ERDY must be sent again.
+* Counterexamples C1 and C2, step by step as traced, after which the host
+  in flow control receives its ERDY, and C3, whose expected outcome waits
+  for the specification.

@@ -74,7 +74,7 @@ type
     queue     : array [0..LINES-1] of boolean;      -- line is one full packet
     queued    : line_t;
     owed      : boolean;                            -- ERDY owed
-    host_flow : boolean;                            -- as the ended packets show
+    host_flow : boolean;                            -- host in flow control, as ended packets show
     nrdy_due  : boolean;
     stall_due : boolean;
     pending   : array [0..PENDING-1] of pending_t;
