@@ -467,11 +467,14 @@ Layer", for bulk IN endpoints. The rules seen at the ports are these:
   link domain is out of reset, under the conditions above (something ready
   to send, or halted), unless an ACK that grants credit comes first. Resets
   gives the timing. No window remains in which the stream guesses.
-* A host may ask an endpoint in flow control again before it receives ERDY.
-  If it did so before a link reset that lost the stream's ERDY, the ERDY sent
-  again reaches a host that has already left flow control. This is the one
-  duplicate ERDY that is allowed, and the host ignores it because it is
-  already asking the endpoint. An ERDY is never missing: a host that
+* Two duplicate ERDYs are allowed, and a host ignores both. A host may ask
+  an endpoint in flow control again before it receives ERDY, and if it did
+  so before a link reset that lost the stream's ERDY, the ERDY sent again
+  reaches a host that has already left flow control. A data packet with EOB
+  that the host discarded, because it arrived out of sequence behind a
+  packet that an earlier link reset lost, still counts as received, so a
+  later link reset can leave an ERDY owed for a host that never entered
+  flow control. An ERDY is never missing: a host that
   received an NRDY or a data packet with EOB always receives an ERDY later,
   unless a clear halt or a core reset intervenes (a core reset leaves every
   stream owing ERDY).
