@@ -353,6 +353,33 @@ dict for {clock members} $domain_flops {
         dict set cluster_flops [lindex $share 0] $clock [expr {[dict get $cluster_flops [lindex $share 0] $clock] + 1}]
     }
 }
+# A cluster holds at most 25 cells and every gate type once, so at most 15 flops. Flops over
+# that go to the nearest cluster of the same clock region that has room.
+set flop_room 15
+for {set site 0} {$site < $cluster_count} {incr site} {
+    foreach clock {clk_core clk_link clk_fabric} {
+        while {[tcl::mathop::+ {*}[dict values [dict get $cluster_flops $site]]] > $flop_room
+               && [dict get $cluster_flops $site $clock] > 0} {
+            lassign [centre [lindex $sites $site]] x y
+            set target ""
+            set index 0
+            foreach other $sites {
+                lassign [centre $other] cx cy
+                set used [tcl::mathop::+ {*}[dict values [dict get $cluster_flops $index]]]
+                set distance [expr {hypot($x - $cx, $y - $cy)}]
+                set own [expr {[region_index $cx] == [region_index $x]}]
+                if {$index != $site && $used < $flop_room
+                    && ($target eq "" || ($own && !$target_own) || ($own == $target_own && $distance < $target_distance))} {
+                    lassign [list $index $distance $own] target target_distance target_own
+                }
+                incr index
+            }
+            if {$target eq ""} { error "spare_cells: no cluster has room for another flop" }
+            dict set cluster_flops $site $clock [expr {[dict get $cluster_flops $site $clock] - 1}]
+            dict set cluster_flops $target $clock [expr {[dict get $cluster_flops $target $clock] + 1}]
+        }
+    }
+}
 puts "SPARE flops [string map {sky130_fd_sc_hd__ {}} $flop_master]: [join [lmap clock {clk_core clk_link clk_fabric} {
     format "%d on %s (%d flops)" [dict get $domain_spares $clock] $clock [llength [dict get $domain_flops $clock]] }] {, }]"
 

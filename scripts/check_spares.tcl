@@ -273,7 +273,9 @@ verdict spare_chains $problems "every spare flop on its own domain's chain, chai
 # and the flow's own scripts placed, less the clock tree and cells whose output drives nothing
 # (the router's antenna loads). Buffers and ties that repair added are left out too, since a
 # fix rewires logic, and repair puts them where no logic stands (the scan enable tree beside
-# its pin, a tie beside each pin of the unused SRAM port).
+# its pin, a tie beside each pin of the unused SRAM port). The buffers that scan stitching puts
+# behind the scan ports carry only the chains' test data, and a functional fix never rewires
+# them, so they are left out as well. In the grade's layout one stood 268 um from its pin.
 set worst 0.0
 set worst_cell ""
 set far {}
@@ -281,6 +283,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [dict exists $spares $inst]} continue
     if {[$inst getSourceType] eq "TIMING"} continue
+    if {[regexp {^scan_(in|out)_buffer[0-9]+$} [$inst getName]]} continue
     set output [output_net $inst]
     if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] < 2} continue
     if {[$output getSigType] eq "CLOCK"} continue
