@@ -365,10 +365,10 @@ for {set site 0} {$site < $cluster_count} {incr site} {
             set index 0
             foreach other $sites {
                 lassign [centre $other] cx cy
-                set used [tcl::mathop::+ {*}[dict values [dict get $cluster_flops $index]]]
+                set taken [tcl::mathop::+ {*}[dict values [dict get $cluster_flops $index]]]
                 set distance [expr {hypot($x - $cx, $y - $cy)}]
                 set own [expr {[region_index $cx] == [region_index $x]}]
-                if {$index != $site && $used < $flop_room
+                if {$index != $site && $taken < $flop_room
                     && ($target eq "" || ($own && !$target_own) || ($own == $target_own && $distance < $target_distance))} {
                     lassign [list $index $distance $own] target target_distance target_own
                 }
