@@ -86,7 +86,7 @@
       "+test=zlp",
       "+test=bank_switch",
       "+test=bank_starve",
-      "+test=ahb_reset",
+      "+test=ahb_reset,link_reset_flow,core_reset_flow,fifo_resets",
       "+test=frames"
     ]
   },
