@@ -18,3 +18,4 @@ r13,usb3_video_eco,f06a225,3,signoff eco partial,1.377,0.00,,,0.068,0,0,30682,,,
 r14,usb3_video,7cb8776,3,release,1.377,0.00,,,0.068,0,0,30627,,,r14_release.rst
 r14,usb3_video_eco,7cb8776,3,release,1.377,0.00,,,0.068,0,0,30682,,,r14_release.rst
 r14,usb3_video_100,7cb8776,3,release,0.597,0.00,,,0.086,0,0,31797,,,r14_release.rst
+r15,usb3_video,a62650d,3,bench,,,,,,,,,,,r15_bench_on_1_1.rst
