@@ -381,21 +381,21 @@ Every level carries spare cells, so that a later fix can be made in metal
 alone with the base layers kept. They are added by their own stage between
 global placement and scan stitching (``flow/spare_cells.tcl``), which finds
 the logic and the free rows by query, so the spare flops are stitched with
-the others. The figures below are from run r15 (base at 79 MHz).
+the others. The figures below are from run r16 (base at 79 MHz).
 
 Amount and mix
 ~~~~~~~~~~~~~~
 
 The amount starts from 2% of the synthesized cells, a sixth of them flops.
 The stage counts the synthesized cells that are still placed after global
-placement, 21,969 in r15, which gives 439. A cluster holds 15 to 25 spares,
+placement, 21,969 in r16, which gives 439. A cluster holds 15 to 25 spares,
 and the 250 um rule below needs 35 clusters on this placement, so the floor
 of 15 a cluster sets the amount instead: 525 (2.4%), of which 88 are flops.
 A cluster whose domain share gives it many flops still holds every gate type
-once, so r15 has 543 spares and 70 tie cells.
+once, so r16 has 543 spares and 70 tie cells.
 
 ================  ========================  ===========  =========
-kind              cell                      per cluster  r15 total
+kind              cell                      per cluster  r16 total
 ================  ========================  ===========  =========
 NAND              ``nand2_1``               1 to 3       80
 NOR               ``nor2_1``                1 to 2       62
@@ -435,7 +435,7 @@ the empty stretch between the pixel input and the channel. Buffers, ties
 and clock tree cells that repair and the tree builder add are not logic.
 
 A cluster goes into a bin clear of the macros and no denser than the median
-logic bin (0.38 in r15), so the channel's busiest rows are never used. A
+logic bin (0.38 in r16), so the channel's busiest rows are never used. A
 greedy cover picks the sites, and then covers the scheduler, parser and line
 writer again at 175 um, which adds 6 clusters where most fixes are expected.
 
@@ -462,7 +462,7 @@ clusters nearest that domain's flops, by largest remainder, and take the
 scan enable of the nearest flop of the domain.
 
 ==============  =====  =======  ==============  ======================
-domain          flops  share    spare flops     clusters (r15)
+domain          flops  share    spare flops     clusters (r16)
 ==============  =====  =======  ==============  ======================
 ``clk_core``    7,404  86.0%    73              24 along the strip
 ``clk_link``    1,099  12.8%    11              c24 to c31
@@ -484,7 +484,7 @@ Effect on the layout
 The spares add 11,480 um2 of cells (2.6% of the standard-cell area) and
 raise the final utilization from 48% to 49%. Worst slack of the flow's own
 reports on the base, setup and hold in ns, without spares (the same sources
-before the spare stage) and with them (r15):
+before the spare stage) and with them (r16):
 
 =====================  ===============  ===============  ===============  ===============
 stage                  clk_core         clk_core         clk_link         clk_link
@@ -507,7 +507,7 @@ The 100 MHz grade gets its own spares from the same stage: on its own
 placement it needs 42 clusters (12 for the control state), so it carries 649
 spares (105 flops: 88 core, 13 link, 4 fabric) and 84 ties for 22,355
 synthesized cells, and its farthest logic cell is 232.7 um from a cluster
-(r15).
+(r16).
 
 
 Pipelines

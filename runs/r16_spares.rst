@@ -1,4 +1,4 @@
-r15: spare cells in the base and the grade
+r16: spare cells in the base and the grade
 ==========================================
 
 The spare stage (``flow/spare_cells.tcl``) was added between global
