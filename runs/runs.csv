@@ -21,3 +21,6 @@ r14,usb3_video_100,7cb8776,3,release,0.597,0.00,,,0.086,0,0,31797,,,r14_release.
 r15,usb3_video,a62650d,3,bench,,,,,,,,,,,r15_bench_on_1_1.rst
 r16,usb3_video,6280b29,3,final,1.077,0.00,3.349,3.993,0.071,,,31372,,49,r16_spares.rst
 r16,usb3_video_100,6280b29,3,final,0.865,0.00,4.255,4.997,0.071,,,33005,,49,r16_spares.rst
+r17,usb3_video,6ebf4f8,3,signoff partial,1.406,0.00,,,0.044,0,,32710,411746,48.7,r17_release12_layouts.rst
+r17,usb3_video_eco,6ebf4f8,3,signoff eco partial,0.655,0.00,,,0.044,0,,32762,411879,48.7,r17_release12_layouts.rst
+r17,usb3_video_100,6ebf4f8,3,signoff partial,0.730,0.00,,,0.067,0,,34291,418459,48.8,r17_release12_layouts.rst
