@@ -381,32 +381,34 @@ Every level carries spare cells, so that a later fix can be made in metal
 alone with the base layers kept. They are added by their own stage between
 global placement and scan stitching (``flow/spare_cells.tcl``), which finds
 the logic and the free rows by query, so the spare flops are stitched with
-the others. The figures below are from run r16 (base at 79 MHz).
+the others. The figures below are from run r17 (base at 79 MHz, commit
+6ebf4f8) unless another run is named.
 
 Amount and mix
 ~~~~~~~~~~~~~~
 
 The amount starts from 2% of the synthesized cells, a sixth of them flops.
 The stage counts the synthesized cells that are still placed after global
-placement, 21,969 in r16, which gives 439. A cluster holds 15 to 25 spares,
-and the 250 um rule below needs 35 clusters on this placement, so the floor
-of 15 a cluster sets the amount instead: 525 (2.4%), of which 88 are flops.
+placement, 22,758 in r17, which gives 455. A cluster holds 15 to 25 spares,
+and the 250 um rule below needs 40 clusters on this placement, so the floor
+of 15 a cluster sets the amount instead: 600 (2.6%), of which 100 are flops.
 A cluster whose domain share gives it many flops still holds every gate type
-once, so r16 has 543 spares and 70 tie cells.
+once, so r17 has 617 spares and 81 tie cells. The grade has 680 spares in
+44 clusters and 88 ties, on 23,343 cells.
 
 ================  ========================  ===========  =========
-kind              cell                      per cluster  r16 total
+kind              cell                      per cluster  r17 total
 ================  ========================  ===========  =========
-NAND              ``nand2_1``               1 to 3       80
-NOR               ``nor2_1``                1 to 2       62
-inverter          ``inv_2``                 1 to 2       58
-AND-OR-invert     ``a21oi_1``               1 to 2       45
-OR-AND-invert     ``o21ai_1``               1            35
-multiplexer       ``mux2_1``                1            35
-XOR and XNOR      ``xor2_1``, ``xnor2_1``   1 each       35 each
-buffers           ``buf_2``, ``buf_4``      1 each       35 each
-scan flop         ``sdfrtp_1``              0 to 12      88
-tie               ``conb_1``                2            70
+NAND              ``nand2_1``               1 to 3       92
+NOR               ``nor2_1``                1 to 2       70
+inverter          ``inv_2``                 1 to 2       64
+AND-OR-invert     ``a21oi_1``               1 to 2       51
+OR-AND-invert     ``o21ai_1``               1            40
+multiplexer       ``mux2_1``                1            40
+XOR and XNOR      ``xor2_1``, ``xnor2_1``   1 each       40 each
+buffers           ``buf_2``, ``buf_4``      1 each       40 each
+scan flop         ``sdfrtp_1``              0 to 15      100
+tie               ``conb_1``                2 or 3       81
 ================  ========================  ===========  =========
 
 The flop is the scan flop with reset that holds most of the scheduler's,
@@ -435,38 +437,47 @@ the empty stretch between the pixel input and the channel. Buffers, ties
 and clock tree cells that repair and the tree builder add are not logic.
 
 A cluster goes into a bin clear of the macros and no denser than the median
-logic bin (0.38 in r16), so the channel's busiest rows are never used. A
+logic bin (0.38 in r17), so the channel's busiest rows are never used. A
 greedy cover picks the sites, and then covers the scheduler, parser and line
-writer again at 175 um, which adds 6 clusters where most fixes are expected.
+writer again at 175 um, which adds 9 clusters where most fixes are expected.
+Cells that global placement leaves over a macro are not logic to reach,
+since legalization moves them out to rows that are reached already.
 
 ==========  ========  ==========  ==========  ============
 region      clusters  core flops  link flops  fabric flops
 ==========  ========  ==========  ==========  ============
-west        8         4           0           0
-bank 0      7         14          0           0
-bank 1      5         13          0           1
-bank 2      5         16          3           0
-bank 3      5         26          7           2
-east        5         0           1           1
+west        9         4           0           0
+bank 0      7         18          0           0
+bank 1      5         15          0           0
+bank 2      6         16          2           1
+bank 3      5         20          9           2
+east        8         10          2           1
 ==========  ========  ==========  ==========  ============
 
-In r15 the farthest logic cell of the final layout is 235.2 um from its
-nearest cluster.
+In r17 the farthest logic cell of the final layout is 235.3 um from its
+nearest cluster (234.5 um in the grade). The scan port buffers are not
+counted, because they carry only test data, and one of the grade's stood
+268 um from its pin.
 
 Flops by domain
 ~~~~~~~~~~~~~~~
 
 Each domain gets spare flops in proportion to its own flops, at least four,
 on its ungated root clock as an ordinary sink of the tree. They go to the
-clusters nearest that domain's flops, by largest remainder, and take the
-scan enable of the nearest flop of the domain.
+clusters nearest that domain's flops within the flops' own clock region, by
+largest remainder, and take the scan enable of the nearest flop of the
+domain. A cluster takes at most 15 flops, and the rest go to the nearest
+cluster of the same region. A core spare in a region where the placer had
+put no core flop gave the trunk a tap of its own at the east end, and the
+tree builder delayed every other tap to match it (r17, 3.70 ns of
+insertion against the 3.6 ns that the flow holds).
 
 ==============  =====  =======  ==============  ======================
-domain          flops  share    spare flops     clusters (r16)
+domain          flops  share    spare flops     clusters (r17)
 ==============  =====  =======  ==============  ======================
-``clk_core``    7,404  86.0%    73              24 along the strip
-``clk_link``    1,099  12.8%    11              c24 to c31
-``clk_fabric``  108    1.3%     4 (floor)       c18, c29, c30
+``clk_core``    7,439  86.0%    83              along the strip
+``clk_link``    1,106  12.8%    13              c26 to c36
+``clk_fabric``  108    1.2%     4 (floor)       c23, c30, c31, c34
 ==============  =====  =======  ==============  ======================
 
 The placer puts the link side of the crossings between 2.9 and 4.2 mm from
@@ -474,8 +485,8 @@ the west edge, not against the east edge, and the AHB-Lite registers where
 their fan-out to the core side pulls them (see Layout of the grade), so the
 link and fabric spares stand there too.
 
-Stitching puts every spare flop on its own domain's chain. In r15 the
-chains hold 1,247 flops each on chains 0 to 4, 1,242 on chain 5, 1,110 on
+Stitching puts every spare flop on its own domain's chain. In r17 the
+chains hold 1,254 flops each on chains 0 to 4, 1,252 on chain 5, 1,119 on
 chain 6 and 112 on chain 7.
 
 Effect on the layout
@@ -484,7 +495,7 @@ Effect on the layout
 The spares add 11,480 um2 of cells (2.6% of the standard-cell area) and
 raise the final utilization from 48% to 49%. Worst slack of the flow's own
 reports on the base, setup and hold in ns, without spares (the same sources
-before the spare stage) and with them (r16):
+before the spare stage) and with them, both on the release 1.1 RTL (r16):
 
 =====================  ===============  ===============  ===============  ===============
 stage                  clk_core         clk_core         clk_link         clk_link
