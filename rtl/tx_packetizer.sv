@@ -684,6 +684,13 @@ module tx_packetizer #(
     outstanding <= 4'd8
   );
 
+  // The link port takes at most one last word a link cycle, and the link cycle is longer than the
+  // core cycle at both grades, so the verdict reads at most one ended tag a cycle.
+  one_end_per_cycle : assert property (
+    @(posedge clk_core) disable iff (!rst_core_n)
+    ended <= 4'd1
+  );
+
   header_queue_never_overflows : assert property (
     @(posedge clk_core) disable iff (!rst_core_n)
     hq_wr_valid |-> hq_wr_ready
