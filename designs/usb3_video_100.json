@@ -79,7 +79,7 @@
       "+test=workload",
       "+test=retry",
       "+test=credit",
-      "+test=two_streams",
+      "+test=two_streams,link_reset_streams",
       "+test=resets",
       "+test=reset_sweep",
       "+test=errors",
