@@ -24,3 +24,6 @@ r16,usb3_video_100,6280b29,3,final,0.865,0.00,4.255,4.997,0.071,,,33005,,49,r16_
 r17,usb3_video,6ebf4f8,3,signoff partial,1.406,0.00,,,0.044,0,,32710,411746,48.7,r17_release12_layouts.rst
 r17,usb3_video_eco,6ebf4f8,3,signoff eco partial,0.655,0.00,,,0.044,0,,32762,411879,48.7,r17_release12_layouts.rst
 r17,usb3_video_100,6ebf4f8,3,signoff partial,0.730,0.00,,,0.067,0,,34291,418459,48.8,r17_release12_layouts.rst
+r18,usb3_video,a283d93,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r18_release_run.rst
+r18,usb3_video_eco,a283d93,3,release,0.655,0.00,,,0.044,0,0,32762,411879,48.7,r18_release_run.rst
+r18,usb3_video_100,a283d93,3,release,0.730,0.00,,,0.067,0,0,34291,418459,48.8,r18_release_run.rst
