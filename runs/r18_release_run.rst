@@ -89,8 +89,8 @@ them:
   launched behind it, and resets the link, with the held packet at each of
   the eight tag-ring entries in turn. With survivor 99 planted in a scratch
   copy it failed at entry 3 (for example ``ERDY of stream 2 held, stream 0
-  behind, ring entry 3: missing ERDY on stream 2``), and a sign-off mutant
-  run on the branch caught mutant 99 (18 of 20 in control logic).
+  behind, ring entry 3: missing ERDY on stream 2``), and r19 caught
+  mutant 99 (18 of 20 in control logic).
 
-Not checked here: the bench's wall time with the new case was not measured
-on a quiet machine.
+Not checked here: nothing beyond sign-off's groups and the own checks
+listed above was run on these layouts.
