@@ -273,4 +273,5 @@ grade-%:
 
 include signoff.mk
 include eco.mk
+include a1.mk
 
