@@ -19,3 +19,75 @@ $(A1_DESIGN): $(A1_SOURCES) $(A1_PATCHES)
 	for patch in $(A1_PATCHES); do patch -s -d $(A1_SRC) -p1 < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|model|tb)/#"$(A1_SRC)/\1/#; s#"tb"#"$(A1_SRC)/tb"#' $(A1_DESIGN) $(A1_SRC)/designs/usb3_video_100.json
 	@touch $@
+
+# SYNTHESIS
+# The patched RTL, synthesized as A0's, is the netlist that equivalence holds each A1 layout
+# to. The late-change revision shares the base's.
+A1_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_DESIGN)"))["files"]))')
+
+.PHONY: a1-synth a1-grade-synth
+a1-synth: $(A1_DESIGN)
+	$(MAKE) --no-print-directory BUILD=$(A1)/base DESIGN_FILE=$(A1_DESIGN) RTL_FILES="$(A1_RTL_FILES)" synth
+
+a1-grade-synth: $(A1_DESIGN)
+	$(MAKE) --no-print-directory BUILD=build/g100/a1 DESIGN_FILE=$(A1_SRC)/designs/usb3_video_100.json RTL_FILES="$(A1_RTL_FILES)" synth
+
+# LAYOUT
+# Each A1 level starts from its A0 level's routed database, in a folder of its own:
+# patch (the spare cells rewired by query), route (the changed nets alone, every other net
+# held), splice (their wiring into the patched DEF), final (checks, netlist, parasitics).
+# make a1-LEVEL builds one, with LEVEL base, eco or grade.
+A1_LEVEL_base  := usb3_video
+A1_LEVEL_eco   := usb3_video_eco
+A1_LEVEL_grade := usb3_video_100
+A1_START_base  := build/final/usb3_video.odb
+A1_START_eco   := build/eco/final/usb3_video_eco.odb
+A1_START_grade := build/g100/final/usb3_video.odb
+A1_OUT_base    := $(A1)/base
+A1_OUT_eco     := $(A1)/eco
+A1_OUT_grade   := build/g100/a1
+A1_SDC_base    := constraints/func.sdc
+A1_SDC_eco     := build/eco/constraints/func.sdc
+A1_SDC_grade   := constraints/func.sdc
+A1_FILE_base   := design.json
+A1_FILE_eco    := design.json
+A1_FILE_grade  := designs/usb3_video_100.json
+
+.PHONY: a1-base a1-eco a1-grade a1-layouts
+a1-layouts: a1-base a1-eco a1-grade
+
+a1-base a1-eco a1-grade: a1-%:
+	$(MAKE) --no-print-directory A1_KEY=$* DESIGN_FILE=$(A1_FILE_$*) a1-level
+
+A1_KEY       ?= base
+A1_NAME      := $(A1_LEVEL_$(A1_KEY))_a1
+A1_OUT       := $(A1_OUT_$(A1_KEY))
+A1_PATCH_DB  := $(A1_OUT)/patch/$(A1_NAME).odb
+A1_SCRATCH   := $(A1_OUT)/route/scratch.def
+A1_SPLICED   := $(A1_OUT)/route/$(A1_NAME).spliced.def
+A1_FINAL_DB  := $(A1_OUT)/final/$(A1_NAME).odb
+A1_FINAL_GDS := $(A1_OUT)/final/$(A1_NAME).gds
+A1_CHANGED   := $(A1_OUT)/patch/changed_nets.txt
+
+.PHONY: a1-level
+a1-level: $(A1_FINAL_DB) $(A1_FINAL_GDS)
+
+include tools/a1.mk
+
+$(A1_PATCH_DB): flow/a1_patch.tcl flow/a1_wires.tcl flow/load.tcl eco/a1/spares.tsv $(A1_START_$(A1_KEY))
+	$(call a1_stage,patch,$(A1_START_$(A1_KEY)))
+
+$(A1_SCRATCH): flow/a1_route.tcl flow/a1_wires.tcl $(A1_PATCH_DB)
+	$(call a1_stage,route,$(A1_OUT)/patch/$(A1_NAME).def)
+
+$(A1_SPLICED): flow/a1_splice.py $(A1_SCRATCH)
+	python3 flow/a1_splice.py $(A1_OUT)/patch/$(A1_NAME).def $(A1_SCRATCH) $(A1_CHANGED) $@
+
+$(A1_FINAL_DB): flow/a1_final.tcl flow/load.tcl $(A1_SPLICED) $(A1_SDC_$(A1_KEY))
+	$(call a1_stage,final,$(A1_SPLICED))
+
+$(A1_FINAL_GDS): flow/stream_gds.py $(A1_FINAL_DB)
+	@DEF_FILE=$(A1_OUT)/final/$(A1_NAME).def GDS_FILE=$@ LYT_FILE=$(PLATFORM_DIR)/sky130hd.lyt \
+	    LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" CELL_GDS_FILES="$(CELL_GDS) $(SRAM_GDS)" \
+	    klayout -zz -r flow/stream_gds.py > $(A1_OUT)/final/gds.log 2>&1 || { tail -20 $(A1_OUT)/final/gds.log; exit 1; }
+	@grep -E "^GDS" $(A1_OUT)/final/gds.log

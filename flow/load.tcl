@@ -16,6 +16,8 @@ read_liberty -corner fast $::env(SRAM_LIB)
 if {[file extension $::env(IN_FILE)] eq ".v"} {
     read_verilog $::env(IN_FILE)
     link_design $::env(DESIGN_TOP)
+} elseif {[file extension $::env(IN_FILE)] eq ".def"} {
+    read_def $::env(IN_FILE)
 } else {
     read_db $::env(IN_FILE)
 }
