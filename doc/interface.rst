@@ -667,10 +667,16 @@ Registers
 The registers are 32 bits wide and word aligned at ``ahb_haddr[11:0]``. Bits
 not listed read 0 and ignore writes.
 
+The register block has two revisions. A0 is the first, and A1 is made from
+A0's layouts in metal alone. A1 differs from A0 in the value of ID and in
+the events that set IRQ_STATUS[3], and in nothing else. Rows marked A1 hold
+for A1 alone, and where A1 has its own row the unmarked one holds for A0.
+
 =================  ============  ======  ======  ====================================  ================
 offset             name          side    access  fields                                reset
 =================  ============  ======  ======  ====================================  ================
 0x000              ID            fabric  RO      [31:0] identification                 32'h5556_0001
+0x000              ID (A1)       fabric  RO      [31:0] identification                 32'h5556_0002
 0x004              STATUS        fabric  RO      [0] core domain in reset              see text
                                                  [1] link domain in reset
                                                  [5:4] ``NUM_STREAMS``
@@ -678,6 +684,7 @@ offset             name          side    access  fields                         
                                                  [1] ACK dropped
                                                  [2] CRC-16 error
                                                  [3] streams halted by core reset
+                                                 (A1: core or link domain reset)
                                                  [4] frame done
 0x00C              IRQ_ENABLE    fabric  RW      [4:0] as IRQ_STATUS                   0
 0x010              DEVICE        core    RW      [6:0] device address                  0
@@ -710,17 +717,19 @@ current frame ID, the FID of the frame most recently started.
 ``irq`` is a register that follows ``|(IRQ_STATUS & IRQ_ENABLE)`` one
 ``clk_fabric`` cycle later. IRQ_STATUS bits are set by these events:
 
-=====  =======================================================================
-bit    event
-=====  =======================================================================
-0      any enabled stream discards a counted line
-1      any ACK is dropped for being outside its stream's window
-2      a header packet with a bad CRC-16 is received
-3      the core domain leaves reset (STATUS[0] falls), after which all
-       streams are halted
-4      frame done: a payload that carries EOF is fully acknowledged, its
-       zero-length packet included
-=====  =======================================================================
+======  =======================================================================
+bit     event
+======  =======================================================================
+0       any enabled stream discards a counted line
+1       any ACK is dropped for being outside its stream's window
+2       a header packet with a bad CRC-16 is received
+3       the core domain leaves reset (STATUS[0] falls), after which all
+        streams are halted
+3 (A1)  the core domain or the link domain leaves reset (STATUS[0] or
+        STATUS[1] falls), by the rules in Reset events in A1
+4       frame done: a payload that carries EOF is fully acknowledged, its
+        zero-length packet included
+======  =======================================================================
 
 Events from the core cross as toggles, so several events close together set
 their bit once. Events that happen while the fabric domain is in reset are
@@ -816,6 +825,8 @@ Where requests meet
      - The ACK is discarded.
    * - Any access during a reset
      - See Resets.
+   * - Core and link domains leaving reset in one fabric cycle (A1)
+     - See Reset events in A1.
 
 
 Resets
@@ -857,7 +868,7 @@ domain is in reset, no port in front of it accepts a transfer.
      - ``ahb_hreadyout`` high, ``ahb_hresp`` low, and no transfer is taken. A pending core-side write may or may not take effect.
    * - ``irq``
      - IRQ_STATUS[3] is set when the core domain leaves reset.
-     - no effect
+     - no effect. In A1, IRQ_STATUS[3] is set when the link domain leaves reset.
      - Low. IRQ_STATUS and IRQ_ENABLE are cleared.
 
 After a link reset alone the core keeps its windows and sequence numbers,
@@ -959,6 +970,57 @@ registers)         ``clk_fabric`` edge after ``rst_core_n`` rises always ends wi
                    ERROR. From the sixth such edge on STATUS[0] reads 0 and core-side
                    accesses complete normally.
 =================  =====================================================================
+
+Reset events in A1
+~~~~~~~~~~~~~~~~~~
+
+In A1 the release of ``rst_core_n`` and the release of ``rst_link_n`` each
+set IRQ_STATUS[3], by the same rules. The fabric side sees both reset inputs
+through a two-flop synchronizer on ``clk_fabric`` that no reset clears, so
+STATUS[0] and STATUS[1] follow the inputs even while the fabric domain is in
+reset. For each of the two bits a register holds its value of the previous
+``clk_fabric`` cycle, and a fall of the bit sets IRQ_STATUS[3] one cycle
+later. The fabric reset clears both registers to 0, the value of a domain
+out of reset. The core's event and its timing are those of A0.
+
+Let R1 be the first rising edge of ``clk_fabric`` at which the reset input
+is high. The release then runs as in the table below in simulation of the
+RTL, and in silicon R1 can fall one edge later. A read returns the value
+that the register held just before the edge of its address phase.
+
+=====  =============================================  ===============================================
+edge   change                                         read with its address phase at this edge
+=====  =============================================  ===============================================
+R1     the synchronizer's first stage takes the       STATUS bit reads 1
+       release
+R2     STATUS bit falls                               STATUS bit reads 1
+R3     IRQ_STATUS[3] is set                           STATUS bit reads 0, IRQ_STATUS[3] reads its
+                                                      earlier value
+R4     ``irq`` rises if IRQ_ENABLE[3] is 1            IRQ_STATUS[3] reads 1
+=====  =============================================  ===============================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome in A1
+   * - ``rst_link_n`` alone, for its minimum length of 80 ns or longer
+     - IRQ_STATUS[3] is set once, at R3 after the release, and never while the reset is asserted. STATUS[0] stays 0, and the core-side registers keep their values, S_STATUS[0] included.
+   * - ``rst_core_n`` alone
+     - As in A0. IRQ_STATUS[3] is set at R3 after the release, STATUS[1] stays 0, and every stream reads halted in S_STATUS[0].
+   * - ``rst_core_n`` and ``rst_link_n`` together
+     - Each release sets IRQ_STATUS[3] at its own R3. Two releases with one R3 set the bit once. A release whose R3 comes after firmware has cleared the bit sets it again.
+   * - Write of 1 to IRQ_STATUS[3] with its address phase at R2
+     - The write's data phase ends at R3, so the event falls in the cycle of the clearing write and the bit stays set. A clearing write with its address phase at R3 or later clears the bit at the end of its data phase.
+   * - ``rst_fabric_n`` alone
+     - IRQ_STATUS and IRQ_ENABLE are cleared, and the fabric reset sets no event itself. A transfer at E1 of ``clk_fabric`` (see First transfer after release) is accepted. ID reads 32'h5556_0002, and STATUS shows both domains as they are.
+   * - ``rst_fabric_n`` overlapping ``rst_link_n`` or ``rst_core_n``
+     - The event is kept only if ``rst_fabric_n`` is high at R2 and at R3, that is if E1 is R2 or earlier and the fabric reset is not asserted again before R3. Otherwise it is lost. A domain whose R2 comes before E1 reads 0 in STATUS from E1 on, and IRQ_STATUS[3] stays 0.
+   * - First transfer after a link reset alone
+     - A transfer with its address phase at R1 is taken as usual. STATUS[1] reads 1, IRQ_STATUS[3] reads its earlier value, and a core-side access ends OKAY.
+   * - First transfer after a core reset, alone or with a link reset
+     - A core-side access ends as in First transfer after release. A fabric-side read at R1 returns STATUS[0] = 1 and the earlier IRQ_STATUS[3].
 
 
 Scan
