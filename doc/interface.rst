@@ -884,14 +884,16 @@ it for at least two core cycles. The core holds, for every packet that it
 launched, the stream and whether it is an NRDY, a data packet with EOB or
 an ERDY, and compares them with the count:
 
-=================================================================  ==========
-NRDY, data packet with EOB or ERDY when ``rst_link_n`` is asserted  counted
-=================================================================  ==========
-last word accepted on ``ltx`` at an earlier ``clk_link`` edge       received
-last word not accepted: header in the header queue or on its way    lost
-to it, payload in the payload FIFO, or the word waiting at the
-port with ``ltx_ready`` low
-=================================================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - NRDY, data packet with EOB or ERDY when ``rst_link_n`` is asserted
+     - counted
+   * - last word accepted on ``ltx`` at an earlier ``clk_link`` edge
+     - received
+   * - last word not accepted: header in the header queue or on its way to it, payload in the payload FIFO, or the word waiting at the port with ``ltx_ready`` low
+     - lost
 
 Flow control then gives what each stream owes. No packet that ended within
 the synchronizer's delay before the reset is guessed at. One instant is left
