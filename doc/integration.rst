@@ -448,3 +448,47 @@ Each grade's constraints read the core period from the level's design file
 for the grade), so the hand-off SDC of each grade carries its own period.
 The figures through the SRAMs are estimates in both grades, as above.
 
+
+
+Revision A1
+-----------
+
+Revision A1 is made from each released layout in metal alone, on spare
+cells, and changes only the AHB-Lite register block: the release of the link
+domain now sets IRQ_STATUS[3] as the release of the core domain does, and ID
+reads 32'h5556_0002 (32'h5556_0001 in A0). No register bit is added, and
+IRQ_ENABLE and ``irq`` work as before. The exact rules are in *Ports,
+packets and registers*, section Reset events in A1.
+
+Nothing changes at the ports. Each A1 level keeps the pins, pin table,
+budgets, timing, supplies, scan chains and modes of the level that it is
+made from, and its views carry that level's names with an ``_a1`` suffix:
+
+===================  =====================  ==========================
+A0 level             A1 level               made from
+===================  =====================  ==========================
+``usb3_video``       ``usb3_video_a1``      the base revision
+``usb3_video_eco``   ``usb3_video_eco_a1``  the ECO revision
+``usb3_video_100``   ``usb3_video_100_a1``  the 100 MHz grade
+===================  =====================  ==========================
+
+A top level instantiates one revision of a level, never both.
+
+For firmware, A1 changes the following:
+
+* A link reset alone now raises IRQ_STATUS[3]. For the device this is a USB
+  warm or hot reset, which returns it to its default state, so firmware
+  must restore the default state as it does after a core reset.
+* To tell which domain was reset, firmware reads STATUS, which shows a
+  domain that is still in reset, and S_STATUS[0] of each stream. A core
+  reset leaves every stream halted, while a link reset alone leaves the
+  streams and every core-side register as they were.
+* At start-up the link domain's release sets IRQ_STATUS[3] when it comes
+  after the fabric's, as the core domain's release already does in A0.
+* ID tells the revisions apart.
+
+A driver written for A0 keeps working on A1. It already clears and enables
+IRQ_STATUS[3], so a link reset cannot leave ``irq`` held high. Its
+handling of a core reset now runs after a link reset too, where it writes
+the core-side registers with the values that they still hold, and writing
+S_CTRL[0] = 1 to a stream that is already enabled changes nothing.
