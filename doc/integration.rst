@@ -449,19 +449,18 @@ for the grade), so the hand-off SDC of each grade carries its own period.
 The figures through the SRAMs are estimates in both grades, as above.
 
 
-
 Revision A1
 -----------
 
 Revision A1 is made from each released layout in metal alone, on spare
-cells, and changes only the AHB-Lite register block: the release of the link
+cells, and changes only the AHB-Lite register block. The release of the link
 domain now sets IRQ_STATUS[3] as the release of the core domain does, and ID
 reads 32'h5556_0002 (32'h5556_0001 in A0). No register bit is added, and
 IRQ_ENABLE and ``irq`` work as before. The exact rules are in *Ports,
 packets and registers*, section Reset events in A1.
 
 Nothing changes at the ports. Each A1 level keeps the pins, pin table,
-budgets, timing, supplies, scan chains and modes of the level that it is
+budgets, supplies, scan chains and modes of the level that it is
 made from, and its views carry that level's names with an ``_a1`` suffix:
 
 ===================  =====================  ==========================
