@@ -356,8 +356,14 @@ present netlist and 4.261 ns on run r04's.
 The flow holds the core insertion to 3.6 ns (``scripts/clock_report.tcl``
 with a 3.6 ns limit), so that the tree frozen by the ECO keeps 0.4 ns to the
 4.0 ns target. The layout signed off in run r06 gives 3.017 ns and
-0.116 ns. The link and fabric trees are small and local to the east region,
-and are the tree builder's own.
+0.116 ns. The layout of release 1.2 (r17 to r19) gives 3.326 to 3.492 ns
+and 0.166 ns. There the payload FIFO sets the insertion (run r22). Its 32
+entry gates hang on the bank 3 tap, and each clocks 73 registers spread
+over up to 630 um across the edge of the east region, 1.04 to 1.32 ns
+after the gate. The bank 3 tap is the only one that the tree builder does
+not delay, and every other tap waits 0.38 to 1.48 ns longer on the trunk
+to match it. The link and fabric trees are small and local to the east
+region, and are the tree builder's own.
 
 Scan
 ~~~~
@@ -467,10 +473,13 @@ on its ungated root clock as an ordinary sink of the tree. They go to the
 clusters nearest that domain's flops within the flops' own clock region, by
 largest remainder, and take the scan enable of the nearest flop of the
 domain. A cluster takes at most 15 flops, and the rest go to the nearest
-cluster of the same region. A core spare in a region where the placer had
-put no core flop gave the trunk a tap of its own at the east end, and the
-tree builder delayed every other tap to match it (r17, 3.70 ns of
-insertion against the 3.6 ns that the flow holds).
+cluster of the same region. Before that rule, the east clusters also took
+spares for core flops just west of the region's edge, and r17 had 3.70 ns
+of insertion against the 3.6 ns that the flow holds. The placer still puts
+784 core registers in the east region, all behind gates on the bank 3
+tap, so their 10 spares keep a tap of their own at the east end. The tree
+builder delays that tap to match the others, and it does not set the
+insertion (r22).
 
 ==============  =====  =======  ==============  ======================
 domain          flops  share    spare flops     clusters (r17)
