@@ -91,3 +91,58 @@ $(A1_FINAL_GDS): flow/stream_gds.py $(A1_FINAL_DB)
 	    LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" CELL_GDS_FILES="$(CELL_GDS) $(SRAM_GDS)" \
 	    klayout -zz -r flow/stream_gds.py > $(A1_OUT)/final/gds.log 2>&1 || { tail -20 $(A1_OUT)/final/gds.log; exit 1; }
 	@grep -E "^GDS" $(A1_OUT)/final/gds.log
+
+# HAND-OFF VIEWS
+# The views of A0 for each A1 level, from its final layout and its level's constraints, each
+# timing view in a session of its own corner. The pin table is read back from the final DEF.
+A1_HANDOFF := $(A1_OUT)/handoff
+A1_FINAL   := $(A1_OUT)/final/$(A1_NAME)
+A1_SHIFT_base  := constraints/shift.sdc
+A1_SHIFT_eco   := build/eco/constraints/shift.sdc
+A1_SHIFT_grade := constraints/shift.sdc
+A1_HANDOFF_FILES := $(A1_HANDOFF)/$(A1_NAME).gds $(A1_HANDOFF)/$(A1_NAME).lef $(A1_HANDOFF)/$(A1_NAME).v \
+    $(foreach corner,$(CORNER_NAMES),$(A1_HANDOFF)/$(A1_NAME).$(corner).lib $(A1_HANDOFF)/$(A1_NAME).$(corner).spef) \
+    $(A1_HANDOFF)/$(A1_NAME).func.sdc $(A1_HANDOFF)/$(A1_NAME).shift.sdc $(A1_HANDOFF)/$(A1_NAME).pins.csv
+
+.PHONY: a1-level-handoff a1-handoff a1-handoff-commit
+a1-level-handoff: $(A1_HANDOFF_FILES)
+
+a1-handoff:
+	$(MAKE) --no-print-directory A1_KEY=base a1-level-handoff
+	$(MAKE) --no-print-directory A1_KEY=eco a1-level-handoff
+	$(MAKE) --no-print-directory A1_KEY=grade DESIGN_FILE=$(A1_FILE_grade) a1-level-handoff
+
+$(A1_HANDOFF)/$(A1_NAME).gds: $(A1_FINAL_GDS)
+	@mkdir -p $(@D) && cp $< $@
+
+$(A1_HANDOFF)/$(A1_NAME).pins.csv: scripts/pin_table.tcl $(A1_FINAL_DB)
+	@mkdir -p $(@D) && tclsh scripts/pin_table.tcl def $(A1_FINAL).def $@
+
+$(A1_HANDOFF)/$(A1_NAME).v: $(A1_FINAL_DB)
+	@mkdir -p $(@D) && cp $(A1_FINAL).v $@
+
+$(A1_HANDOFF)/$(A1_NAME).%.spef: $(A1_FINAL_DB)
+	@mkdir -p $(@D) && cp $(A1_FINAL).$(SPEF_$*).spef $@
+
+$(A1_HANDOFF)/$(A1_NAME).lef $(A1_HANDOFF)/$(A1_NAME).func.sdc &: flow/abstract.tcl $(A1_FINAL_DB)
+	$(call view_session,abstract,IN_FILE=$(A1_FINAL_DB) MODE_SDC=$(A1_SDC_$(A1_KEY)) OUT_LEF=$(A1_HANDOFF)/$(A1_NAME).lef OUT_SDC=$(A1_HANDOFF)/$(A1_NAME).func.sdc)
+	@sed -i '1s|.*|# Abstract of $(A1_NAME), written by flow/abstract.tcl from the A1 layout (make a1-handoff)|' $(A1_HANDOFF)/$(A1_NAME).lef
+
+$(A1_HANDOFF)/$(A1_NAME).shift.sdc: flow/abstract.tcl $(A1_FINAL_DB)
+	$(call view_session,abstract,IN_FILE=$(A1_FINAL_DB) MODE_SDC=$(A1_SHIFT_$(A1_KEY)) OUT_SDC=$@)
+
+$(A1_HANDOFF)/$(A1_NAME).%.lib: flow/eco_timing_model.tcl $(A1_FINAL_DB)
+	$(call view_session,eco_timing_model,IN_FILE=$(A1_FINAL_DB) ECO_SDC=$(A1_SDC_$(A1_KEY)) ECO_DESIGN=$(A1_NAME) CORNER=$* CORNER_LIB=$(LIB_$*) IN_SPEF=$(A1_FINAL).$(SPEF_$*).spef OUT_LIB=$@)
+	@sed -i '1s|.*|/* Timing view of $(A1_NAME) at $*, written by flow/eco_timing_model.tcl from the A1 layout (make a1-handoff) */|' $@
+
+# Copies the views that sign-off compares into handoff/.
+a1-handoff-commit:
+	@mkdir -p handoff
+	@for key in base eco grade; do \
+	    out=$$($(MAKE) --no-print-directory -s A1_KEY=$$key a1-print-handoff); \
+	    cp $$out handoff/ || exit 1; \
+	done
+
+.PHONY: a1-print-handoff
+a1-print-handoff:
+	@echo $(A1_HANDOFF)/$(A1_NAME).lef $(A1_HANDOFF)/$(A1_NAME).pins.csv $(foreach corner,$(CORNER_NAMES),$(A1_HANDOFF)/$(A1_NAME).$(corner).lib)

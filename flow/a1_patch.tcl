@@ -4,7 +4,6 @@ source flow/a1_wires.tcl
 
 set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
-file delete $stage_dir/removed_nets.txt $stage_dir/wire_removed.tsv
 
 # NETLIST QUERIES
 proc driver_of {net} {
@@ -418,19 +417,26 @@ reconnect [$read_driver findITerm X] $term_new
 puts "A1 bit 1: [$value_gate getName]/[[$link_term getMTerm] getName] from [$term_net getName] to [$term_new getName]"
 reconnect $link_term $term_new
 
-# The old term's gate stays in place with its output open.
-if {[llength [$term_net getITerms]] == 1} {
-    set old_driver [lindex [$term_net getITerms] 0]
-    set removed_net [$term_net getName]
-    write_wire_tables $stage_dir/wire_removed.tsv [list $term_net]
-    $old_driver disconnect
-    dict unset changed $removed_net
-    odb::dbNet_destroy $term_net
-    set channel [open $stage_dir/removed_nets.txt w]
-    puts $channel $removed_net
-    close $channel
-    puts "A1 net $removed_net removed, [[$old_driver getInst] getName] left open"
+# A net that the fix leaves with no load is removed, and its driver stays in place with its
+# output open.
+set removed {}
+dict for {name net} $changed {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] || [llength [$net getBTerms]]} continue
+    lappend removed $net
 }
+write_wire_tables $stage_dir/wire_removed.tsv $removed
+set channel [open $stage_dir/removed_nets.txt w]
+foreach net $removed {
+    set name [$net getName]
+    set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+    foreach iterm [$net getITerms] { $iterm disconnect }
+    dict unset changed $name
+    odb::dbNet_destroy $net
+    puts $channel $name
+    puts "A1 net $name removed, [join [lmap inst $drivers { $inst getName }] {, }] left open"
+}
+close $channel
 
 # CHECK BY SIMULATION
 # At word address 0 the read values of bits 0 and 1 swap; at the IRQ_ENABLE address with
