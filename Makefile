@@ -52,7 +52,7 @@ FINAL_DB      := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: pin-tables views synth floorplan scan grid gpl spares place cts grt route final handoff handoff-commit picture check-place \
+.PHONY: pin-tables views synth floorplan scan grid gpl spares place cts grt route final handoff handoff-commit feed-points picture check-place \
         check-floorplan-fails check-spares check-spares-fails spare-table clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
@@ -183,6 +183,12 @@ $(HANDOFF)/$(VIEW_NAME).%.lib: flow/timing_model.tcl $(FINAL_DB)
 # Copies the views that sign-off compares into handoff/, after a change of the layout.
 handoff-commit: $(HANDOFF)/$(VIEW_NAME).lef $(foreach corner,$(CORNER_NAMES),$(HANDOFF)/$(VIEW_NAME).$(corner).lib)
 	@mkdir -p handoff && cp $^ handoff/
+
+# FEED POINTS
+# The top level joins the met5 straps at their ends. The three levels share one grid, so the
+# sources that every sign-off configuration includes are read from the base's final DEF.
+feed-points: scripts/feed_points.tcl $(FINAL_DB)
+	tclsh scripts/feed_points.tcl $(FINAL_DEF) signoff/feed_points.toml
 
 # PICTURE
 # OpenROAD cannot read the layout tool's database, so pictures and checks read the DEF.
