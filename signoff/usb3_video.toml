@@ -1,4 +1,4 @@
-include = "signoff/usb3_video.limits.toml"
+include = ["signoff/usb3_video.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 # A placed or routed layout other than the final one can be judged with -D layout=PATH,

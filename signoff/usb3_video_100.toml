@@ -1,4 +1,4 @@
-include = "signoff/usb3_video_100.limits.toml"
+include = ["signoff/usb3_video_100.limits.toml", "signoff/feed_points.toml"]
 name = "usb3_video_100"
 design = "designs/usb3_video_100.json"
 
