@@ -111,19 +111,51 @@ The block has 342 signal pins. Signals inside use met1 to met4, and the
 top level may route over the block on met5 only outside the block's own
 straps.
 
-The supply pins are the block's met5 straps, ``VPWR`` and ``VGND``, which
-run east to west along the strip (43 pin shapes each). The top level
-connects its met5 grid or its bumps to every one of them. The block owns
-met1 to met4 over its whole area and its met5 straps; the top level may
-route over the block on met5 only between those straps.
+The supply pins are the block's met5 straps, ``VPWR`` and ``VGND``, 43 of
+each, 1.60 um wide and alternating at 13.6 um (27.2 um for one net). Every
+strap runs east to west from x = 10.12 to 4,806.08 um, so it ends 10.12 um
+inside the block's west and east edges. The block owns met1 to met4 over
+its whole area and its met5 straps.
 
-The block's static IR drop is 0.73 mV (0.04% of the 1.80 V typical supply,
-run r06) at the workload's 94.5 mW, with each SRAM taken at 6 mW. That
-figure takes every met5 strap pin as an ideal supply, so it covers only the
-block's own grid below met5. It uses 0.04 points of the 3% that the
-specification gives each rail, and the top level's own drop up to the
-straps must fit in the rest. The SRAM power is the specification's figure,
-not a simulation of the macro, so the drop is an estimate.
+Supply feed
+~~~~~~~~~~~
+
+The top level feeds the block at both ends of every strap: its own met5
+continues each strap from the block's edge and joins it at the strap's end.
+Sign-off of every level takes the same feed. The sources are the two ends
+of each strap on its centre line (x = 10.12 and 4,806.08 um), 86 points a
+net, in ``signoff/feed_points.toml``, which ``scripts/feed_points.tcl``
+writes from the base's final DEF (``make feed-points``). The base, the ECO
+revision and the 100 MHz grade have the same straps, so every
+configuration includes that one file.
+
+The abstract leaves the top level room for this feed. Its met5 obstruction
+covers only the straps, each cut back by one met5 pitch (3.4 um) from both
+ends. The top level can therefore land on a strap's last 3.4 um from the
+10.12 um gap at the edge, and it may route met5 in the 12.0 um channels
+between the straps and above and below them. The other layers stay
+obstructed over the whole outline.
+
+A strap of 4,796 um is about 85 ohm, and fed at both ends it drops most in
+the middle of the strip. The static drop at the workload's power, with
+each SRAM taken at 6 mW and every strap end held ideal, is:
+
+===============  ========  =========  =========  =========  =========  ==============
+level            power     VPWR (%)   VPWR (mV)  VGND (%)   VGND (mV)  left to top (%)
+===============  ========  =========  =========  =========  =========  ==============
+base             95.3 mW   0.715      12.9       0.687      12.4       2.28
+ECO revision     95.3 mW   0.715      12.9       0.687      12.4       2.28
+100 MHz grade    105.5 mW  0.788      14.2       0.757      13.6       2.21
+===============  ========  =========  =========  =========  =========  ==============
+
+The worst point of each level is at the SRAMs of bank 1 (x = 2,148 um),
+where the most current meets the longest path from both ends. The drops
+come from sign-off's power and ir checks on the release 1.2 layouts with
+these sources (run r21), at 1.80 V. The specification's 3% is shared
+between the levels, so the top level's own drop from its supply to the
+strap ends must stay within the share left in the table (3% less the
+block's worse rail). The SRAM power is the specification's figure, not a
+simulation of the macro, so the drops are estimates.
 
 Pin tables
 ~~~~~~~~~~
@@ -387,7 +419,8 @@ view                        contents
 ==========================  ================================================
 GDS                         layout, with the SRAM macros merged in
 LEF                         abstract with pins, supply pins (the met5
-                            straps) and met1 to met4 obstructions
+                            straps), met1 to met4 obstructions and the
+                            met5 obstruction over the straps alone
 Liberty, one a corner       timing model at ss_100C_1v60, tt_025C_1v80 and
                             ff_n40C_1v95, each written in a session of its
                             own corner from constraints without a driving
