@@ -30,3 +30,6 @@ r18,usb3_video_100,a283d93,3,release,0.730,0.00,,,0.067,0,0,34291,418459,48.8,r1
 r19,usb3_video,6017e82,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r19_release.rst
 r19,usb3_video_eco,6017e82,3,release,0.655,0.00,,,0.044,0,0,32762,411879,48.7,r19_release.rst
 r19,usb3_video_100,6017e82,3,release,0.730,0.00,,,0.067,0,0,34291,418459,48.8,r19_release.rst
+r21,usb3_video,19903e5,3,signoff partial,,,,,,,,,,,r21_feed_points.rst
+r21,usb3_video_eco,19903e5,3,signoff partial,,,,,,,,,,,r21_feed_points.rst
+r21,usb3_video_100,19903e5,3,signoff partial,,,,,,,,,,,r21_feed_points.rst
