@@ -34,3 +34,6 @@ r22,usb3_video,6017e82,3,clock tree read on the released layout,,,,,,,,,,,r22_cl
 r20,usb3_video,b17770e,3,bench,,,,,,,,,,,r20_a1_bench.rst
 r20,usb3_video_a1,e468889,3,bench mutants coverage,,,,,,,,,,,r20_a1_bench.rst
 r20,usb3_video_100_a1,e468889,3,bench,,,,,,,,,,,r20_a1_bench.rst
+r21,usb3_video,19903e5,3,signoff partial,,,,,,,,,,,r21_feed_points.rst
+r21,usb3_video_eco,19903e5,3,signoff partial,,,,,,,,,,,r21_feed_points.rst
+r21,usb3_video_100,19903e5,3,signoff partial,,,,,,,,,,,r21_feed_points.rst
