@@ -146,3 +146,45 @@ a1-handoff-commit:
 .PHONY: a1-print-handoff
 a1-print-handoff:
 	@echo $(A1_HANDOFF)/$(A1_NAME).lef $(A1_HANDOFF)/$(A1_NAME).pins.csv $(foreach corner,$(CORNER_NAMES),$(A1_HANDOFF)/$(A1_NAME).$(corner).lib)
+
+# CHECKS
+# The scan shift through all eight chains, the four-state reset check, the spare check with
+# the spares that A1 took into use, the late change's port budgets on its level, and the
+# figures of the fix: spares used, nets changed, wire per layer and the masks that change.
+A1_SPARE_LIST_base  ?= build/spares/spares.tsv
+A1_SPARE_LIST_eco   ?= build/spares/spares.tsv
+A1_SPARE_LIST_grade ?= build/g100/spares/spares.tsv
+A1_CHECKS := $(A1_OUT)/checks
+
+.PHONY: a1-checks a1-level-checks a1-spares-fails
+a1-checks:
+	@failed=""; \
+	for key in base eco grade; do \
+	    $(MAKE) --no-print-directory A1_KEY=$$key DESIGN_FILE=$$( [ $$key = grade ] && echo $(A1_FILE_grade) || echo design.json ) a1-level-checks || failed="$$failed $$key"; \
+	done; \
+	$(MAKE) --no-print-directory a1-spares-fails || failed="$$failed spares_fails"; \
+	if [ -n "$$failed" ]; then echo "a1 checks failed:$$failed"; exit 1; fi
+
+a1-level-checks: $(A1_FINAL_DB) $(A1_HANDOFF)/$(A1_NAME).func.sdc
+	@rm -rf $(A1_CHECKS) && mkdir -p $(A1_CHECKS)
+	@cut -f1,2 $(A1_OUT)/patch/spares_used.txt > $(A1_CHECKS)/spares_used.tsv
+	@failed=""; \
+	BUILD=$(A1_OUT) scripts/scan_shift.sh $(A1_FINAL).v > $(A1_CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
+	BUILD=$(A1_OUT) scripts/reset_check.sh $(A1_FINAL).v > $(A1_CHECKS)/reset_check.log 2>&1 || failed="$$failed reset_check"; \
+	CHECK_DEF=$(A1_FINAL).def SPARE_LIST=$(A1_SPARE_LIST_$(A1_KEY)) USED_SPARES=$(A1_CHECKS)/spares_used.tsv \
+	    $(SPARE_CHECK) > $(A1_CHECKS)/spares.log 2>&1 || failed="$$failed spares"; \
+	if [ $(A1_KEY) = eco ]; then \
+	    tclsh scripts/check_port_budgets.tcl $(A1_HANDOFF)/$(A1_NAME).func.sdc eco > $(A1_CHECKS)/port_budgets.log 2>&1 || failed="$$failed port_budgets"; \
+	fi; \
+	python3 scripts/a1_figures.py $(A1_NAME) $(A1_OUT)/patch $(A1_OUT)/route > $(A1_CHECKS)/figures.log 2>&1 || failed="$$failed figures"; \
+	grep -h -E "^(FIGURE|PASS|FAIL|SPARE used)" $(A1_CHECKS)/*.log; \
+	if [ -n "$$failed" ]; then echo "a1 $(A1_KEY) checks failed:$$failed"; exit 1; fi
+
+# A spare that the list calls used but that is still tied, with its output open, must fail.
+a1-spares-fails: $(A1_FINAL_DB)
+	@mkdir -p $(A1_CHECKS)
+	@cut -f1,2 $(A1_OUT)/patch/spares_used.txt | cat - tests/cases/a1_used_still_tied.tsv > $(A1_CHECKS)/used_still_tied.tsv
+	@! CHECK_DEF=$(A1_FINAL).def SPARE_LIST=$(A1_SPARE_LIST_$(A1_KEY)) USED_SPARES=$(A1_CHECKS)/used_still_tied.tsv \
+	    $(SPARE_CHECK) > $(A1_CHECKS)/used_still_tied.log 2>&1
+	@grep -q -E "^FAIL spare_ties: .*used spare output spare_c00_nand2_1_0/Y drives nothing" $(A1_CHECKS)/used_still_tied.log
+	@echo "PASS a1_spares_fails: a used spare that is still tied is rejected"

@@ -77,6 +77,17 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# Spares that a fix in metal has taken into use, with their role
+set used {}
+if {[info exists ::env(USED_SPARES)]} {
+    set channel [open $::env(USED_SPARES) r]
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] role name
+        dict set used $name $role
+    }
+    close $channel
+}
+
 set problems {}
 set spares {}
 foreach inst [$block getInsts] {
@@ -169,9 +180,26 @@ proc tie_problem {inst iterm level cluster} {
     if {[[$driver getMTerm] getName] ne $level} { return "$pin is tied to [[$driver getMTerm] getName]" }
     return ""
 }
+set used_kinds {}
 dict for {inst entry} $spares {
     lassign $entry cluster domain
     set master [[$inst getMaster] getName]
+
+    # A used spare has every input and its output connected, and a used flop keeps its clock.
+    if {[dict exists $used [$inst getName]]} {
+        dict incr used_kinds "[short $master] $cluster"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [driver_of [$iterm getNet]] eq "")} {
+                lappend problems "used spare input $pin floats"
+            } elseif {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2)} {
+                lappend problems "used spare output $pin drives nothing"
+            }
+        }
+        if {[is_flop $inst] && [clock_of $inst] ne $domain} { lappend problems "[$inst getName] is clocked from '[clock_of $inst]', not $domain" }
+        continue
+    }
     if {[string match *conb* $master]} {
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -203,7 +231,18 @@ dict for {inst entry} $spares {
         }
     }
 }
-verdict spare_ties $problems "$tied spare inputs tied in their own cluster, gate outputs open, flops on their own domain's ungated clock"
+if {[dict size $used] != [dict size $used_kinds] && [dict size $used]} {
+    set found 0
+    dict for {kind count} $used_kinds { incr found $count }
+    if {$found != [dict size $used]} { lappend problems "[expr {[dict size $used] - $found}] used spares not found" }
+}
+if {[dict size $used]} {
+    puts "SPARE used: [join [lmap {kind count} [lsort -stride 2 $used_kinds] { format "%s %d" $kind $count }] {, }]"
+    set used_ties [llength [lsearch -all [dict keys $used_kinds] "conb_1 *"]]
+    puts "FIGURE spares_used [expr {[dict size $used] - $used_ties}] and $used_ties ties"
+    puts "FIGURE spares_left [expr {$spare_count - [dict size $used] + $used_ties}] and [expr {[dict size $spares] - $spare_count - $used_ties}] ties"
+}
+verdict spare_ties $problems "$tied spare inputs tied in their own cluster, gate outputs open, flops on their own domain's ungated clock, [dict size $used] spares in use connected"
 
 # CHAINS
 # Each chain is followed from scan_in[k] through buffers and inverters to the next SCD pin.
