@@ -1,4 +1,4 @@
-include = "signoff/usb3_video_100.limits.toml"
+include = ["signoff/usb3_video_100.limits.toml", "signoff/feed_points.toml"]
 design = "build/a1/src/designs/usb3_video_100.json"
 name = "usb3_video_100_a1"
 

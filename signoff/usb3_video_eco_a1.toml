@@ -1,4 +1,4 @@
-include = "signoff/usb3_video.limits.toml"
+include = ["signoff/usb3_video.limits.toml", "signoff/feed_points.toml"]
 design = "build/a1/src/design.json"
 name = "usb3_video_eco_a1"
 
