@@ -372,6 +372,21 @@ layout (``make grade-spare-table``, run r17):
     c43      4736    590     east    3      2     2    2      1      1     1     1      1      1      0           0           0             2
     =======  ======  ======  ======  =====  ====  ===  =====  =====  ====  ====  =====  =====  =====  ==========  ==========  ============  ====
 
+Revision A1 takes the spares below into use, as the A1 patch stage
+records them (``spares_used.txt``, run r23). All the others stay as listed.
+
+==============  =======  ====================================================================
+level           cluster  cells used
+==============  =======  ====================================================================
+base, ECO       c31      ``sdfrtp_1`` 14 (fabric), ``nand2_1`` 0, ``a21oi_1`` 0, ``inv_2`` 0,
+                         ``mux2_1`` 0, ``buf_4`` 0, tie 0
+100 MHz grade   c26      ``sdfrtp_1`` 6 (fabric), ``nand2_1`` 0, ``a21oi_1`` 0, ``inv_2`` 0,
+                         ``mux2_1`` 0, ``buf_4`` 0, tie 0
+==============  =======  ====================================================================
+
+A1 leaves 611 spares and 80 ties in the base and the ECO revision, and 674
+spares and 87 ties in the grade.
+
 Programming sequence
 --------------------
 
@@ -392,7 +407,8 @@ Programming sequence
    of frame are discarded and counted.
 #. When the host sends ClearFeature(ENDPOINT_HALT) for a stream's endpoint
    to the general endpoint block, write S_CTRL again with bit 16 set.
-#. On IRQ_STATUS[3] the core domain has been reset. Every core-side
+#. On IRQ_STATUS[3] the core domain has been reset (in A1 the link domain
+   may have been reset instead, see Revision A1). Every core-side
    register is back at its reset value and every stream is halted. Repeat
    steps 3 to 5, write S_CTRL as in step 6 but with bit 16 clear, and
    clear IRQ_STATUS[3]. Each stream then sends ERDY and answers the host's next

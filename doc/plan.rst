@@ -986,3 +986,86 @@ would hold the block there in every build, but it would move the length
 onto the held-data paths into the core side, which are bounded by one core
 period, while the fabric side's recovery and setup checks pass with
 several nanoseconds wherever the block has landed.
+
+
+Revision A1
+-----------
+
+Revision A1 adds one register and a few gates in the fabric domain, in metal
+alone on each released layout (*Ports, packets and registers*, Reset events
+in A1). The register ``link_was_in_reset`` holds the previous STATUS[1], its
+event is ORed into IRQ_STATUS[3]'s next state, and the read data's bits 0
+and 1 take the ID's new low bits. The fix is a flow of four stages on the
+routed A0 database (``make a1-base``, ``a1-eco``, ``a1-grade``):
+
+* ``flow/a1_patch.tcl`` finds its taps by query. Registers are found by
+  their RTL names. The ID decode, the upper ID bits' load term, the STATUS
+  decode and bit 1's read term are found in the registers' fan-in by
+  evaluating the cells' functions on a few address values. It rewires the
+  assigned spares, and a net left without load is removed with its driver
+  kept in place.
+* ``flow/a1_route.tcl`` routes the changed nets alone on met1 to met3 in a
+  scratch session from the patched DEF, with every other net held as
+  special wiring. Antenna misses are mended by bridges on a higher layer.
+* ``flow/a1_splice.py`` puts their wiring into the patched DEF.
+* ``flow/a1_final.tcl`` checks, extracts and times the result.
+
+No cell is added, removed, moved or resized, and no filler is removed.
+
+Spare assignment
+~~~~~~~~~~~~~~~~
+
+The new register is the fabric spare flop nearest the registers that it
+joins (the link flag's synchronizer, ``core_was_in_reset``, IRQ_STATUS[3]
+and the read data's bits 0 and 1), measured from their centre. Its gates
+come from the same cluster. The assignment is ``eco/a1/spares.tsv``.
+
+============  =====================  =====================  ========================
+level         new register           distance to the taps   other fabric spare flops
+============  =====================  =====================  ========================
+base, ECO     ``c31`` flop 14        162 um                 c30 329, c34 569, c23 1,166 um
+grade         ``c26`` flop 6         230 um                 c24 243, c22 611, c37 1,681 um
+============  =====================  =====================  ========================
+
+Note that c34 (base) and c37 (grade) lie beside the read data's upper
+bits at the AHB-Lite port's south-east corner, but the registers that A1
+taps are 570 um (base) and 1.7 mm (grade) from them, so they were not
+taken.
+
+===================  ======================  ===================================================
+role                 cell                    connections
+===================  ======================  ===================================================
+register             ``sdfrtp_1``            D from the inverter, RESET_B from ``core_was_in_reset``'s reset net
+inverter             ``nand2_1``, B high     link flag in, ``link_in_reset`` out
+event                ``a21oi_1``             previous flag and link flag, the core event term
+next state           ``inv_2``               IRQ_STATUS[3]'s D
+read term            ``mux2_1``              bit 1's STATUS term: the link flag at word 1, the ID's load term elsewhere
+read driver          ``buf_4``               the read term to bit 1's AND-OR gate
+tie                  ``conb_1``              bit 0's ID input tied low
+===================  ======================  ===================================================
+
+Bit 1's read term is taken by a multiplexer on the STATUS decode because
+the ID and STATUS addresses never match at once. An OR of the old term would
+have put two weak drivers (a ``nor3_1`` and an ``a221oi_1``) on 170 to 280 um
+of new wire each, and the first route broke their capacitance and slew
+limits. The new nets' lengths, on met1 to met3 (run r23):
+
+===============================  ==========  ==========
+net                              base        grade
+===============================  ==========  ==========
+link flag (whole net)            371 um      341 um
+``link_in_reset``                43 um       23 um
+register output (scan chain)     187 um      188 um
+core event term                  182 um      232 um
+IRQ_STATUS[3] next state         170 um      225 um
+STATUS decode (whole net)        180 um      259 um
+ID load term (whole net)         453 um      1,297 um
+read term to bit 1               203 um      279 um
+fabric reset net (whole net)     435 um      415 um
+===============================  ==========  ==========
+
+In every level some A0 wiring of a changed net lay on met4 (in the base,
+the register's scan output), so met4 and via3 change too, by removal alone.
+The global router put one layer jump on one net of each level against the
+antenna rule, and the detailed route then had no antenna miss, so no
+bridge pass was needed (r23).
