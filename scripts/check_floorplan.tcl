@@ -200,7 +200,9 @@ close $channel
 foreach script [glob flow/*.tcl] {
     set channel [open $script r]
     foreach line [split [read $channel] \n] {
-        if {[regexp {set_routing_layers.*-signal\s+(\S+)} $line -> range] && $range ne "met1-met4"} {
+        # A fix in metal may keep its nets lower, as revision A1 keeps them on met1 to met3.
+        if {[regexp {set_routing_layers.*-signal\s+(\S+)} $line -> range]
+            && !([regexp {^met([1-4])-met([1-4])$} $range -> bottom top] && $bottom == 1)} {
             lappend problems "$script routes signals on $range"
         }
     }
