@@ -29,6 +29,36 @@ usb3_video_100,setup_slack_ns,0.729506
 usb3_video_100,synth_cells,23617
 usb3_video_100,timed_endpoints,37822
 usb3_video_100,wire_length_um,2.54393e+06
+usb3_video_100_a1,bench_cycles,7550
+usb3_video_100_a1,bench_packet_link_cycles,131
+usb3_video_100_a1,cell_area_um2,418459
+usb3_video_100_a1,core_area_um2,5.63544e+06
+usb3_video_100_a1,die_area_um2,5.79909e+06
+usb3_video_100_a1,excepted_endpoints,2036
+usb3_video_100_a1,exceptions,56
+usb3_video_100_a1,hold_slack_ns,0.067149
+usb3_video_100_a1,max_delays_ns,86
+usb3_video_100_a1,period_ns,10
+usb3_video_100_a1,power_mw,105.453
+usb3_video_100_a1,setup_slack_ns,0.728537
+usb3_video_100_a1,synth_cells,21172
+usb3_video_100_a1,timed_endpoints,37825
+usb3_video_100_a1,wire_length_um,2.54628e+06
+usb3_video_a1,bench_cycles,6102
+usb3_video_a1,bench_packet_link_cycles,131
+usb3_video_a1,cell_area_um2,411746
+usb3_video_a1,core_area_um2,5.63544e+06
+usb3_video_a1,die_area_um2,5.79909e+06
+usb3_video_a1,excepted_endpoints,2036
+usb3_video_a1,exceptions,56
+usb3_video_a1,hold_slack_ns,0.043781
+usb3_video_a1,max_delays_ns,88.658
+usb3_video_a1,period_ns,12.658
+usb3_video_a1,power_mw,95.319
+usb3_video_a1,setup_slack_ns,1.40599
+usb3_video_a1,synth_cells,21172
+usb3_video_a1,timed_endpoints,37791
+usb3_video_a1,wire_length_um,2.53175e+06
 usb3_video_eco,bench_cycles,6102
 usb3_video_eco,bench_packet_link_cycles,131
 usb3_video_eco,cell_area_um2,411879
@@ -45,3 +75,18 @@ usb3_video_eco,setup_slack_ns,0.654815
 usb3_video_eco,synth_cells,22894
 usb3_video_eco,timed_endpoints,37788
 usb3_video_eco,wire_length_um,2.54323e+06
+usb3_video_eco_a1,bench_cycles,6102
+usb3_video_eco_a1,bench_packet_link_cycles,131
+usb3_video_eco_a1,cell_area_um2,411879
+usb3_video_eco_a1,core_area_um2,5.63544e+06
+usb3_video_eco_a1,die_area_um2,5.79909e+06
+usb3_video_eco_a1,excepted_endpoints,2036
+usb3_video_eco_a1,exceptions,56
+usb3_video_eco_a1,hold_slack_ns,0.043194
+usb3_video_eco_a1,max_delays_ns,88.658
+usb3_video_eco_a1,period_ns,12.658
+usb3_video_eco_a1,power_mw,95.3197
+usb3_video_eco_a1,setup_slack_ns,0.654481
+usb3_video_eco_a1,synth_cells,21172
+usb3_video_eco_a1,timed_endpoints,37791
+usb3_video_eco_a1,wire_length_um,2.54496e+06
