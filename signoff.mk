@@ -4,7 +4,7 @@ GRADE_CONFIG   := signoff/usb3_video_100.toml
 FINAL_NETLIST  := $(BUILD)/final/$(DESIGN_TOP).v
 OWN_CHECKS     := $(BUILD)/own_checks
 
-.PHONY: model bench ci ci-early ci-grade ci-a1 signoff own-checks own-checks-fail
+.PHONY: model bench ci ci-early ci-grade ci-a1 signoff own-checks own-checks-fail current-density current-density-fails
 
 # The replay models run outside CI (about three minutes together).
 model:
@@ -60,6 +60,7 @@ signoff: final handoff
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) $(GRADE_VARS) own-checks || failed="$$failed grade-own-checks"; \
 	$(MAKE) a1-checks || failed="$$failed a1-checks"; \
+	$(MAKE) current-density current-density-fails || failed="$$failed current-density"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
@@ -74,3 +75,38 @@ own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
 	CHECK_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(OWN_CHECKS)/spares.log 2>&1 || failed="$$failed spares"; \
 	grep -h -E "^(FIGURE|PASS|FAIL)" $(OWN_CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# CURRENT DENSITY
+# Each level's supply currents come from its last sign-off run's IR analysis, so these run
+# after sign-off. Pairs of sign-off name and the final DEF that the run judged.
+DENSITY_LEVELS := usb3_video:$(BUILD)/final/$(DESIGN_TOP).def \
+    usb3_video_eco:$(BUILD)/eco/final/usb3_video_eco.def \
+    usb3_video_100:$(GRADE_BUILD)/final/$(DESIGN_TOP).def \
+    usb3_video_a1:$(BUILD)/a1/base/final/usb3_video_a1.def \
+    usb3_video_eco_a1:$(BUILD)/a1/eco/final/usb3_video_eco_a1.def \
+    usb3_video_100_a1:$(GRADE_BUILD)/a1/final/usb3_video_100_a1.def
+DENSITY_CHECK := python3 scripts/check_current_density.py $(TECH_LEF)
+
+current-density:
+	@mkdir -p $(BUILD)/current_density
+	@failed=""; \
+	for level in $(DENSITY_LEVELS); do \
+	    name=$${level%%:*}; def=$${level#*:}; \
+	    for net in VPWR VGND; do \
+	        $(DENSITY_CHECK) $$def $(SRAM_LEF) $(BUILD)/signoff/$$name/ir/$$net.current.csv $$net \
+	            > $(BUILD)/current_density/$$name.$$net.log 2>&1 || failed="$$failed $$name.$$net"; \
+	        sed "s/^/$$name: /" $(BUILD)/current_density/$$name.$$net.log | grep -E ": (FIGURE|FAIL)|via4"; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "current density failed:$$failed"; exit 1; fi
+
+# A via4 cut over its limit, a rail over its limit and an unparsed line must each fail.
+current-density-fails: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/tests
+	@for case in current_over_via4 current_over_rail current_unparsed; do \
+	    ! $(DENSITY_CHECK) $(FINAL_DEF) $(SRAM_LEF) tests/cases/$$case.csv VPWR > $(BUILD)/tests/$$case.log 2>&1 || exit 1; \
+	done
+	@grep -q "^FAIL current_density VPWR via4: 2.600 mA/cut" $(BUILD)/tests/current_over_via4.log
+	@grep -q "^FAIL current_density VPWR met1: 3.125 mA/um" $(BUILD)/tests/current_over_rail.log
+	@grep -q "^FAIL current_density: .*unparsed line 2" $(BUILD)/tests/current_unparsed.log
+	@echo "PASS current_density_fails: a via4 cut and a rail over their limits and an unparsed line are rejected"
