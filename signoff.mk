@@ -20,7 +20,7 @@ ci-early: $(STITCH_DB)
 ci: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) gpl
-	$(MAKE) check-place check-floorplan-fails check-spares check-spares-fails eco-pins-fails
+	$(MAKE) check-place check-floorplan-fails check-spares check-spares-fails eco-pins-fails current-density-fails
 	$(MAKE) equiv
 	$(MAKE) ci-early
 	$(MAKE) ci-grade
@@ -100,11 +100,12 @@ current-density:
 	done; \
 	if [ -n "$$failed" ]; then echo "current density failed:$$failed"; exit 1; fi
 
-# A via4 cut over its limit, a rail over its limit and an unparsed line must each fail.
-current-density-fails: $(FINAL_DEF)
+# A via4 cut over its limit, a rail over its limit and an unparsed line must each fail. The
+# stitched DEF has the final grid, so CI can run this.
+current-density-fails: $(STITCH_DB)
 	@mkdir -p $(BUILD)/tests
 	@for case in current_over_via4 current_over_rail current_unparsed; do \
-	    ! $(DENSITY_CHECK) $(FINAL_DEF) $(SRAM_LEF) tests/cases/$$case.csv VPWR > $(BUILD)/tests/$$case.log 2>&1 || exit 1; \
+	    ! $(DENSITY_CHECK) $(STITCH_DEF) $(SRAM_LEF) tests/cases/$$case.csv VPWR > $(BUILD)/tests/$$case.log 2>&1 || exit 1; \
 	done
 	@grep -q "^FAIL current_density VPWR via4: 2.600 mA/cut" $(BUILD)/tests/current_over_via4.log
 	@grep -q "^FAIL current_density VPWR met1: 3.125 mA/um" $(BUILD)/tests/current_over_rail.log
