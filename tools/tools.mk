@@ -57,3 +57,8 @@ define view_session
 	    || { tail -20 $(@D)/logs/$(@F).log; exit 1; }
 	@grep -E "^VIEW" $(@D)/logs/$(@F).log
 endef
+
+# TOP-LEVEL TRIAL
+# laypnr runs flow/top_trial.tcl on an abstract: $(call top_trial,LEF,FOLDER) is one shell
+# command, whose status is the trial's.
+top_trial = TRIAL_LEF=$(1) STAGE_DIR=$(2) laypnr -exit flow/top_trial.tcl > $(2)/top_trial.log 2>&1
