@@ -135,6 +135,8 @@ ends. The top level can therefore land on a strap's last 3.4 um from the
 10.12 um gap at the edge, and it may route met5 in the 12.0 um channels
 between the straps and above and below them. The other layers stay
 obstructed over the whole outline.
+A minimal top routed against the base's abstract, with met4 trunks and met5
+landings on every strap end, passed with no router violation (run r26).
 
 A strap of 4,796 um is about 85 ohm, and fed at both ends it drops most in
 the middle of the strip. The static drop at the workload's power, with
