@@ -33,6 +33,12 @@ The trial top
   which leaves 1.8 um to the obstruction at 13.52 um against met5's 1.6 um
   spacing. Eleven via4 cuts join a stub to its trunk. That is 86 landings
   a net, 172 in all.
+
+  .. image:: r26_top_trial_west.png
+     :width: 50%
+
+  The north-west corner above shows both trunks, the landings and the
+  pixel pins' met3 wires leaving the block (``make top-trial-picture``).
 * Each of the 342 signal pins gets a top port on the die edge straight out
   from it, on the pin's layer and of its size: 78 on met3 to the west, 155
   on met3 to the east and 109 on met2 to the south.
@@ -148,6 +154,28 @@ bridges::
 A top with rows would place a diode beside the block's edge. The trial
 has none, so this stays open for the grade (see the README).
 
+DRC deck on the merged layout
+-----------------------------
+
+We also rebuilt the base from this checkout (``make final THREADS=4``,
+about five minutes). Its abstract, written again by ``make
+build/handoff/usb3_video.lef``, equals the committed one byte for byte, so
+the block's GDS is the metal behind the view that the trial used. The
+trial's DEF was streamed with that GDS by ``flow/stream_gds.py`` into
+``build/top_trial/usb3_video_top.gds``, and the flow's KLayout deck for
+sky130hd (back end and off-grid rules, 4 threads) was run on it by hand::
+
+    klayout -b -rd in_gds=usb3_video_top.gds -rd report_file=drc.lyrdb \
+        -r $FLOW_HOME/platforms/sky130hd/drc/sky130hd.lydrc
+
+It took 1,655 s and 15 GB and reported 154,466 markers, every one of them
+inside the kit's SRAM macro cells (m1.4 135,210, li.1 16,780, li.3 2,210,
+ct.4 264, li.5 2), which that deck does not waive for the bit cells. No
+marker lies in the top cell or in the block's own cells, and none is on
+met2 to met5 or their vias. The landings on the real strap metal, the
+trunks and the signal wires are therefore clean under this deck. It is
+the flow's deck, not sign-off's, and this run is not a kept check.
+
 Not shown
 ---------
 
@@ -159,5 +187,5 @@ Not shown
   not checked.
 * The clearance check uses each layer's minimum spacing. Wider rules are
   left to the router's own check.
-* No DRC deck was run on a merged GDS of the top, and no LVS. The router
-  judges the landings against the abstract, not against the block's metal.
+* No LVS of the top was run, and the DRC deck above ran once by hand,
+  outside ``make top-trial``.
