@@ -21,6 +21,7 @@ ci: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) gpl
 	$(MAKE) check-place check-floorplan-fails check-spares check-spares-fails eco-pins-fails current-density-fails
+	$(MAKE) top-trial top-trial-fails
 	$(MAKE) equiv
 	$(MAKE) ci-early
 	$(MAKE) ci-grade

@@ -138,6 +138,14 @@ obstructed over the whole outline.
 A minimal top routed against the base's abstract, with met4 trunks and met5
 landings on every strap end, passed with no router violation (run r26).
 
+Each input pin of the abstract carries the antenna areas and ratios of the
+block's own wiring to it, which the top's router must add to its own. One
+pin leaves the top almost nothing: in the 100 MHz grade, A0 and A1,
+``lrx_data[2]`` already has a met3 side-area ratio of 392.3 against 400, and
+the trial's 78 um of met3 to it reached 405.5, which bridges could not
+mend (run r26). The top must place a diode on that net beside the block's
+edge. The base's and the ECO revision's pins passed the same trial.
+
 A strap of 4,796 um is about 85 ohm, and fed at both ends it drops most in
 the middle of the strip. The static drop at the workload's power, with
 each SRAM taken at 6 mW and every strap end held ideal, is:
