@@ -19,6 +19,12 @@ set top $env(DESIGN_TOP)
 read_rtl -top $top -parameter NUM_STREAMS=$env(NUM_STREAMS) {*}$env(RTL_FILES)
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SYNTH_SDC)
 
+# A command that fails in the SDC is only a warning here, so a design file that the SDC cannot
+# read would leave the design untimed and built for area.
+if {[llength [all_clocks]] != 3} {
+    error "synthesis: [llength [all_clocks]] clocks after $env(SYNTH_SDC), expected 3"
+}
+
 # BUILD
 # The stages folder guides the equivalence check.
 set out_dir $env(SYNTH_DIR)

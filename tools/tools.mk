@@ -1,9 +1,12 @@
 # SYNTHESIS
-# gatesyn runs the script in tools/synth.tcl at the slow corner.
+# gatesyn runs the script in tools/synth.tcl at the slow corner. Its SDC reads only below
+# DESIGN_HOME and DESIGN_DIR and follows no link out of them, so a design file under build/,
+# which may be a link, is passed by its real path and folder.
 $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(DESIGN_FILE) $(SRAM_LIB) $(STREAMS_STAMP)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	SYNTH_DIR=$(@D) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc SIGNOFF_SDC_DIR=/opt/signoff DESIGN_HOME=$(CURDIR) \
+	    DESIGN_FILE=$(realpath $(DESIGN_FILE)) DESIGN_DIR=$(dir $(realpath $(DESIGN_FILE))) \
 	    gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }; \
 	echo "synth: $$(( $$(date +%s) - start )) s"; \
 	grep -E "^(cells|registers|area|worst slack|total negative slack)" $(@D)/synth.log
