@@ -40,3 +40,6 @@ r21,usb3_video_100,19903e5,3,signoff partial,,,,,,,,,,,r21_feed_points.rst
 r23,usb3_video_eco_a1,6a72e95,3,signoff,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r23_a1_layouts.rst
 r23,usb3_video_100_a1,6a72e95,3,signoff,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r23_a1_layouts.rst
 r23,usb3_video_a1,6a72e95,3,signoff,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r23_a1_layouts.rst
+r25,usb3_video,b455327,3,bench,,,,,,,,,,,r25_receive_fifo_slot.rst
+r25,usb3_video_a1,b455327,3,bench,,,,,,,,,,,r25_receive_fifo_slot.rst
+r25,usb3_video_100_a1,b455327,3,bench,,,,,,,,,,,r25_receive_fifo_slot.rst
