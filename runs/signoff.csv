@@ -41,7 +41,7 @@ usb3_video_100_a1,max_delays_ns,86
 usb3_video_100_a1,period_ns,10
 usb3_video_100_a1,power_mw,105.453
 usb3_video_100_a1,setup_slack_ns,0.728537
-usb3_video_100_a1,synth_cells,21172
+usb3_video_100_a1,synth_cells,23096
 usb3_video_100_a1,timed_endpoints,37825
 usb3_video_100_a1,wire_length_um,2.54628e+06
 usb3_video_a1,bench_cycles,6102
@@ -56,7 +56,7 @@ usb3_video_a1,max_delays_ns,88.658
 usb3_video_a1,period_ns,12.658
 usb3_video_a1,power_mw,95.319
 usb3_video_a1,setup_slack_ns,1.40599
-usb3_video_a1,synth_cells,21172
+usb3_video_a1,synth_cells,22871
 usb3_video_a1,timed_endpoints,37791
 usb3_video_a1,wire_length_um,2.53175e+06
 usb3_video_eco,bench_cycles,6102
@@ -87,6 +87,6 @@ usb3_video_eco_a1,max_delays_ns,88.658
 usb3_video_eco_a1,period_ns,12.658
 usb3_video_eco_a1,power_mw,95.3197
 usb3_video_eco_a1,setup_slack_ns,0.654481
-usb3_video_eco_a1,synth_cells,21172
+usb3_video_eco_a1,synth_cells,22871
 usb3_video_eco_a1,timed_endpoints,37791
 usb3_video_eco_a1,wire_length_um,2.54496e+06
