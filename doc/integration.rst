@@ -167,6 +167,17 @@ strap ends must stay within the share left in the table (3% less the
 block's worse rail). The SRAM power is the specification's figure, not a
 simulation of the macro, so the drops are estimates.
 
+At the same power every element of the supply grid stays within the
+technology LEF's average current limits (``scripts/check_current_density.py``
+on the currents of the release run r24). The worst is a single via4 cut where
+a VGND strap crosses the pin ring of bank 3's north SRAM: 2.18 mA of 2.49 mA
+(87.6%) in the base and the ECO revision, and 2.38 mA (95.7%) in the 100 MHz
+grade. The met5 straps carry at most 15% of their limit. These figures hold
+only for the block's own current. A difference of potential between the
+top's west and east feeds of a net drives current of the top's through the
+block's straps, which they do not count, so both ends should be fed from
+points of equal drop.
+
 Pin tables
 ~~~~~~~~~~
 

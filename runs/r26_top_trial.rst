@@ -144,12 +144,8 @@ usb3_video_100_a1       fails antennas on ``lrx_data[2]``
 
 In the grade's abstract the pin ``lrx_data[2]`` already gives a side-area
 ratio of 392.3 on met3 from the block's own wiring, against 400. The top's
-78 um of met3 takes it to 405.5, and the repair could not mend it with
-bridges::
-
-    [WARNING GRT-0243] Unable to repair antennas on 1 net(s), lrx_data[2] among them.
-    Partial area ratio:  405.52
-    Required ratio:  400.00 (Side area) (VIOLATED)
+78 um of met3 takes it to 405.5, against a required 400, and the repair
+could not mend it with bridges (*Log excerpts*, top-level trial).
 
 A top with rows would place a diode beside the block's edge. The trial
 has none, so this stays open for the grade (see the README).
