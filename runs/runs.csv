@@ -40,8 +40,17 @@ r21,usb3_video_100,19903e5,3,signoff partial,,,,,,,,,,,r21_feed_points.rst
 r23,usb3_video_eco_a1,6a72e95,3,signoff,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r23_a1_layouts.rst
 r23,usb3_video_100_a1,6a72e95,3,signoff,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r23_a1_layouts.rst
 r23,usb3_video_a1,6a72e95,3,signoff,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r23_a1_layouts.rst
+r24,usb3_video,d77026e,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r24_release.rst
+r24,usb3_video_eco,d77026e,3,release,0.655,0.00,,,0.044,0,0,32762,411879,48.7,r24_release.rst
+r24,usb3_video_100,d77026e,3,release,0.730,0.00,,,0.067,0,0,34291,418459,48.8,r24_release.rst
+r24,usb3_video_a1,d77026e,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r24_release.rst
+r24,usb3_video_eco_a1,d77026e,3,release,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r24_release.rst
+r24,usb3_video_100_a1,d77026e,3,release,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r24_release.rst
 r25,usb3_video,b455327,3,bench,,,,,,,,,,,r25_receive_fifo_slot.rst
 r25,usb3_video_a1,b455327,3,bench,,,,,,,,,,,r25_receive_fifo_slot.rst
 r25,usb3_video_100_a1,b455327,3,bench,,,,,,,,,,,r25_receive_fifo_slot.rst
 r26,usb3_video top trial,dadf75d,3,top trial,,,,,,0,0,,,,r26_top_trial.rst
 r26,usb3_video top trial (whole-outline met5),dadf75d,3,top trial,,,,,,0,86,,,,r26_top_trial.rst
+r27,usb3_video_a1,75381db,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r27_a1_timed_synthesis.rst
+r27,usb3_video_eco_a1,75381db,3,release,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r27_a1_timed_synthesis.rst
+r27,usb3_video_100_a1,75381db,3,release,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r27_a1_timed_synthesis.rst
