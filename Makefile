@@ -279,6 +279,5 @@ grade-%:
 
 include signoff.mk
 include eco.mk
-include a1.mk
 include top.mk
 

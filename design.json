@@ -80,7 +80,7 @@
       "+test=retry",
       "+test=credit",
       "+test=two_streams,link_reset_streams",
-      "+test=resets",
+      "+test=resets,reset_events",
       "+test=reset_sweep",
       "+test=errors",
       "+test=zlp",

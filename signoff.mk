@@ -4,7 +4,7 @@ GRADE_CONFIG   := signoff/usb3_video_100.toml
 FINAL_NETLIST  := $(BUILD)/final/$(DESIGN_TOP).v
 OWN_CHECKS     := $(BUILD)/own_checks
 
-.PHONY: model bench ci ci-early ci-grade ci-a1 signoff own-checks own-checks-fail current-density current-density-fails
+.PHONY: model bench ci ci-early ci-grade signoff own-checks own-checks-fail current-density current-density-fails
 
 # The replay models run outside CI (about three minutes together).
 model:
@@ -26,11 +26,6 @@ ci: views
 	$(MAKE) ci-early
 	$(MAKE) ci-grade
 
-# Revision A1's bench at 79 MHz, on the patched copy of the RTL, model and bench. It is left
-# out of make ci, which took 26 minutes with it against the 20-minute aim.
-ci-a1: a1-src
-	signoff run signoff/usb3_video_a1.toml --only lock,design,bench --out $(BUILD)/signoff/a1_bench
-
 # The speed grade's bench at its own core period, then its layout through global placement and
 # scan stitching, with its constraints and taps judged on the stitched DEF.
 ci-grade:
@@ -39,28 +34,21 @@ ci-grade:
 	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/stitch/$(DESIGN_TOP).def --out $(GRADE_BUILD)/signoff/early
 
 # The base revision, its ECO revision and the 100 MHz grade from their sources to GDS and
-# hand-off views, and revision A1 of each on its routed layout, each judged by a whole release
-# run of sign-off, one at a time, then the project's own checks of each. Every step runs even when one before it fails, and the target
+# hand-off views, each judged by a whole release run of sign-off, one at a time, then the
+# project's own checks of each. Every step runs even when one before it fails, and the target
 # fails if any did.
 ECO_SIGNOFF_CONFIG := signoff/usb3_video_eco.toml
 
 signoff: final handoff
 	$(MAKE) eco-final eco-handoff
 	$(MAKE) $(GRADE_VARS) final handoff
-	$(MAKE) a1-src a1-synth a1-grade-synth
-	$(MAKE) a1-layouts
-	$(MAKE) a1-handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --release || failed="$$failed base"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release || failed="$$failed eco"; \
 	signoff run $(GRADE_CONFIG) --release || failed="$$failed grade"; \
-	for level in usb3_video_a1 usb3_video_eco_a1 usb3_video_100_a1; do \
-	    signoff run signoff/$$level.toml --release || failed="$$failed $$level"; \
-	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) $(GRADE_VARS) own-checks || failed="$$failed grade-own-checks"; \
-	$(MAKE) a1-checks || failed="$$failed a1-checks"; \
 	$(MAKE) current-density current-density-fails || failed="$$failed current-density"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
@@ -82,10 +70,7 @@ own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
 # after sign-off. Pairs of sign-off name and the final DEF that the run judged.
 DENSITY_LEVELS := usb3_video:$(BUILD)/final/$(DESIGN_TOP).def \
     usb3_video_eco:$(BUILD)/eco/final/usb3_video_eco.def \
-    usb3_video_100:$(GRADE_BUILD)/final/$(DESIGN_TOP).def \
-    usb3_video_a1:$(BUILD)/a1/base/final/usb3_video_a1.def \
-    usb3_video_eco_a1:$(BUILD)/a1/eco/final/usb3_video_eco_a1.def \
-    usb3_video_100_a1:$(GRADE_BUILD)/a1/final/usb3_video_100_a1.def
+    usb3_video_100:$(GRADE_BUILD)/final/$(DESIGN_TOP).def
 DENSITY_CHECK := python3 scripts/check_current_density.py $(TECH_LEF)
 
 current-density:

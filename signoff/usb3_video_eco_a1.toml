@@ -1,128 +1,0 @@
-include = ["signoff/usb3_video.limits.toml", "signoff/feed_points.toml"]
-design = "build/a1/src/design.json"
-name = "usb3_video_eco_a1"
-
-# Revision A1 of its A0 level, judged on its own final layout against the A0 routed layout that
-# the fix started from. The design file is the patched copy that make a1-src writes.
-[vars]
-start = "build/eco/final/usb3_video_eco"
-layout = "build/a1/eco/final/usb3_video_eco_a1"
-netlist = "build/a1/base/synth/usb3_video.v"
-
-[files]
-synth = "$netlist"
-def = "$layout.def"
-gds = "$layout.gds"
-
-# MODES
-# Both modes read the ECO's copy of the constraints, which carries the new port budgets.
-[[mode]]
-name = "func"
-sdc = ["build/eco/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/eco/constraints/shift.sdc"]
-
-
-# MEMORIES
-# The run-time LEF adds antenna gate area to the input pins, which the kit's view lacks.
-# The address and mask pins are held to the view's own 0.04 ns. Each has a
-# clkinv_16 of its own beside it, behind a clkinv_16 pre-driver and a buf_12.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_header_queue.rd_gray", "u_header_queue.wr_gray", "u_payload_fifo.rd_gray", "u_payload_fifo.wr_gray", "u_receive_fifo.rd_gray", "u_receive_fifo.wr_gray"]
-reason = "Gray-coded FIFO pointers, one bit changes a transfer, through two-flop synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_link_transmit.end_gray"]
-reason = "Gray-coded count of packets ended at the link port, one bit changes a packet, through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb_registers.core_request", "u_register_crossing.acknowledge", "u_register_crossing.event_toggle"]
-reason = "four-phase register request and acknowledge, and interrupt events as toggles, through two-flop synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_header_queue.g_entry*", "u_payload_fifo.g_entry*", "u_receive_fifo.g_entry*"]
-reason = "FIFO words are written before the write pointer that covers them is synchronized, and read only behind it"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_registers.core_address", "u_ahb_registers.core_write", "u_ahb_registers.core_write_data"]
-reason = "held by the fabric side from before the request rises until the acknowledge returns; the core samples them behind the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_crossing.read_data"]
-reason = "held by the core side from before the acknowledge rises until the request falls; the fabric samples it behind the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_link_n", "u_core_reset.stages", "u_link_reset.stages"]
-reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in every domain that it clears or reports to"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "lrx_be[0]", "lrx_be[1]", "lrx_be[2]", "lrx_be[3]", "lrx_be[4]", "lrx_be[5]", "lrx_be[6]", "lrx_be[7]"]
-reason = "NONSEQ and SEQ differ only in ahb_htrans[0]; no register has a field above bit 16; the receive side checks packets by their CRC-16 and ignores lrx_be"
-
-# PORT BUDGETS OF THE LATE CHANGE
-# Pixel inputs at half the core period, with pix_tready at 40% as before, and the link ports
-# at 55% of the link period. Note that these entries do not bind: the included limits give
-# the same ports their base shares first, and the first entry that matches a port binds each
-# key, so the sdc check passes the base's constraints under this file too. An entry in ns is
-# refused for coming after the included "*". The ECO's budget report times every port path
-# at the new budgets from the ECO's constraints instead.
-[[timing.port]]
-name = ["pix_tvalid", "pix_tdata*", "pix_tkeep*", "pix_tlast", "pix_tuser", "pix_tdest*"]
-modes = ["func"]
-input_pct = [0, 50]
-
-[[timing.port]]
-name = ["ltx_*", "lrx_*"]
-modes = ["func"]
-input_pct = [0, 55]
-output_pct = [0, 55]
-
-# FROZEN
-# A1 is a change in metal alone: every cell, fill included, stays where the A0 start has it,
-# with the clock tree, the ports, pins and outline. Every routing layer is held. The changed
-# nets are the ones whose pins the fix moved, routed again alone, with the ties that the used
-# spares leave and the read term's old net, which the fix removes. They are the nets that
-# flow/a1_patch.tcl lists in changed_nets.txt and removed_nets.txt for this level.
-[frozen]
-start = "$start.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["met1", "met2", "met3", "met4", "met5"]
-except = ["_11466_", "_11500_", "_11821_", "a1_irq_status_3_next", "a1_irq_status_3_next_n", "a1_link_in_reset", "a1_read_data_1_select", "a1_read_data_1_term", "net8256", "net9406", "spare_c31_sdfrtp_1_14_scan_q", "spare_c31_tie_0_high", "spare_c31_tie_0_low", "spare_c31_tie_1_low", "spare_c31_tie_2_low", "u_register_crossing.u_reset_sync.q*1*", "_11473_"]
-reason = "revision A1 rewires spare cells in metal alone: the nets whose pins it moves are routed again on met1 to met3, and the spare flop's scan output, which A0 routed on met4, is routed again on met2 and met3"
-
-# HAND-OFF VIEWS
-[[rebuilt]]
-committed = "handoff/usb3_video_eco_a1.pins.csv"
-built = "build/a1/eco/handoff/usb3_video_eco_a1.pins.csv"
-
-[[rebuilt]]
-committed = "handoff/usb3_video_eco_a1.lef"
-built = "build/a1/eco/handoff/usb3_video_eco_a1.lef"
-
-[[rebuilt]]
-committed = "handoff/usb3_video_eco_a1.*.lib"
-built = "build/a1/eco/handoff/usb3_video_eco_a1.*.lib"
