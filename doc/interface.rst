@@ -667,24 +667,17 @@ Registers
 The registers are 32 bits wide and word aligned at ``ahb_haddr[11:0]``. Bits
 not listed read 0 and ignore writes.
 
-The register block has two revisions. A0 is the first, and A1 is made from
-A0's layouts in metal alone. A1 differs from A0 in the value of ID and in
-the events that set IRQ_STATUS[3], and in nothing else. Rows marked A1 hold
-for A1 alone, and where A1 has its own row the unmarked one holds for A0.
-
 =================  ============  ======  ======  ====================================  ================
 offset             name          side    access  fields                                reset
 =================  ============  ======  ======  ====================================  ================
-0x000              ID            fabric  RO      [31:0] identification                 32'h5556_0001
-0x000              ID (A1)       fabric  RO      [31:0] identification                 32'h5556_0002
+0x000              ID            fabric  RO      [31:0] identification                 32'h5556_0002
 0x004              STATUS        fabric  RO      [0] core domain in reset              see text
                                                  [1] link domain in reset
                                                  [5:4] ``NUM_STREAMS``
 0x008              IRQ_STATUS    fabric  RW1C    [0] line dropped                      0
                                                  [1] ACK dropped
                                                  [2] CRC-16 error
-                                                 [3] streams halted by core reset
-                                                 (A1: core or link domain reset)
+                                                 [3] core or link domain reset
                                                  [4] frame done
 0x00C              IRQ_ENABLE    fabric  RW      [4:0] as IRQ_STATUS                   0
 0x010              DEVICE        core    RW      [6:0] device address                  0
@@ -723,10 +716,8 @@ bit     event
 0       any enabled stream discards a counted line
 1       any ACK is dropped for being outside its stream's window
 2       a header packet with a bad CRC-16 is received
-3       the core domain leaves reset (STATUS[0] falls), after which all
-        streams are halted
-3 (A1)  the core domain or the link domain leaves reset (STATUS[0] or
-        STATUS[1] falls), by the rules in Reset events in A1
+3       the core domain or the link domain leaves reset (STATUS[0] or
+        STATUS[1] falls), by the rules in Reset events
 4       frame done: a payload that carries EOF is fully acknowledged, its
         zero-length packet included
 ======  =======================================================================
@@ -825,8 +816,8 @@ Where requests meet
      - The ACK is discarded.
    * - Any access during a reset
      - See Resets.
-   * - Core and link domains leaving reset in one fabric cycle (A1)
-     - See Reset events in A1.
+   * - Core and link domains leaving reset in one fabric cycle
+     - See Reset events.
 
 
 Resets
@@ -868,7 +859,7 @@ domain is in reset, no port in front of it accepts a transfer.
      - ``ahb_hreadyout`` high, ``ahb_hresp`` low, and no transfer is taken. A pending core-side write may or may not take effect.
    * - ``irq``
      - IRQ_STATUS[3] is set when the core domain leaves reset.
-     - no effect. In A1, IRQ_STATUS[3] is set when the link domain leaves reset.
+     - IRQ_STATUS[3] is set when the link domain leaves reset.
      - Low. IRQ_STATUS and IRQ_ENABLE are cleared.
 
 After a link reset alone the core keeps its windows and sequence numbers,
@@ -973,17 +964,23 @@ registers)         ``clk_fabric`` edge after ``rst_core_n`` rises always ends wi
                    accesses complete normally.
 =================  =====================================================================
 
-Reset events in A1
-~~~~~~~~~~~~~~~~~~
+Reset events
+~~~~~~~~~~~~
 
-In A1 the release of ``rst_core_n`` and the release of ``rst_link_n`` each
-set IRQ_STATUS[3], by the same rules. The fabric side sees both reset inputs
-through a two-flop synchronizer on ``clk_fabric`` that no reset clears, so
-STATUS[0] and STATUS[1] follow the inputs even while the fabric domain is in
-reset. For each of the two bits a register holds its value of the previous
-``clk_fabric`` cycle, and a fall of the bit sets IRQ_STATUS[3] one cycle
-later. The fabric reset clears both registers to 0, the value of a domain
-out of reset. The core's event and its timing are those of A0.
+The release of ``rst_core_n`` and the release of ``rst_link_n`` each set
+IRQ_STATUS[3], by the same rules. After a USB warm or hot reset firmware
+must restore the device's default state as it does after a core reset, and
+a link reset at its minimum length can fall between two polls of STATUS[1],
+so the link domain's release raises the same interrupt. S_STATUS[0] and
+STATUS tell the firmware which domain was reset, because only a core reset
+halts the streams.
+
+The fabric side sees both reset inputs through a two-flop synchronizer on
+``clk_fabric`` that no reset clears, so STATUS[0] and STATUS[1] follow the
+inputs even while the fabric domain is in reset. For each of the two bits a
+register holds its value of the previous ``clk_fabric`` cycle, and a fall of
+the bit sets IRQ_STATUS[3] one cycle later. The fabric reset clears both
+registers to 0, the value of a domain out of reset.
 
 Let R1 be the first rising edge of ``clk_fabric`` at which the reset input
 is high. The release then runs as in the table below in simulation of the
@@ -1006,11 +1003,11 @@ R4     ``irq`` rises if IRQ_ENABLE[3] is 1            IRQ_STATUS[3] reads 1
    :widths: 35 65
 
    * - case
-     - outcome in A1
+     - outcome
    * - ``rst_link_n`` alone, for its minimum length of 80 ns or longer
      - IRQ_STATUS[3] is set once, at R3 after the release, and never while the reset is asserted. STATUS[0] stays 0, and the core-side registers keep their values, S_STATUS[0] included.
    * - ``rst_core_n`` alone
-     - As in A0. IRQ_STATUS[3] is set at R3 after the release, STATUS[1] stays 0, and every stream reads halted in S_STATUS[0].
+     - IRQ_STATUS[3] is set once, at R3 after the release. STATUS[1] stays 0, and every stream reads halted in S_STATUS[0].
    * - ``rst_core_n`` and ``rst_link_n`` together
      - Each release sets IRQ_STATUS[3] at its own R3. Two releases with one R3 set the bit once. A release whose R3 comes after firmware has cleared the bit sets it again.
    * - Write of 1 to IRQ_STATUS[3] with its address phase at R2
@@ -1047,3 +1044,33 @@ While ``scan_mode`` is 1:
 ``scan_out`` carries the last flop of each chain in both modes and has no
 functional meaning. Functional operation needs ``scan_mode`` = 0 and
 ``scan_en`` = 0, and ``scan_en`` = 1 with ``scan_mode`` = 0 is not allowed.
+
+
+Revisions
+---------
+
+This note describes revisions A1 and B0, whose function is the same. A0
+differs from them in the value of ID and in the events that set
+IRQ_STATUS[3], and in nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - revision
+     - ID
+     - change
+   * - A0
+     - 32'h5556_0001
+     - First release. IRQ_STATUS[3] is set only when the core domain leaves reset.
+   * - A1
+     - 32'h5556_0002
+     - Fix in metal alone on A0's layouts, made with spare cells. IRQ_STATUS[3] is also set when the link domain leaves reset, by the rules in Reset events.
+   * - B0
+     - 32'h5556_0002
+     - Respin of all layers with A1's function and no change at the ports or in the registers. The changes are in power, the clock tree, the antenna diodes at the input pins, the supply grid and the placement of the register block.
+
+A driver written for A0 runs unchanged on A1 and B0, because no register
+bit was added and the link domain's event uses IRQ_STATUS[3], which such a
+driver already handles. B0 keeps A1's ID because ID names the register
+interface, and the SoC's own revision register tells the silicon apart.
