@@ -527,7 +527,7 @@ cells, and changes only the AHB-Lite register block. The release of the link
 domain now sets IRQ_STATUS[3] as the release of the core domain does, and ID
 reads 32'h5556_0002 (32'h5556_0001 in A0). No register bit is added, and
 IRQ_ENABLE and ``irq`` work as before. The exact rules are in *Ports,
-packets and registers*, section Reset events in A1.
+packets and registers*, section Reset events.
 
 Nothing changes at the ports. Each A1 level keeps the pins, pin table,
 budgets, supplies, scan chains and modes of the level that it is

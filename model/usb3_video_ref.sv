@@ -409,7 +409,7 @@ package usb3_video_ref_pkg;
   endclass
 
   // FABRIC-SIDE REGISTERS
-  // ID, STATUS[1:0], IRQ_STATUS[3], IRQ_ENABLE and irq of revision A1, one clk_fabric edge at a time. The
+  // ID, STATUS[1:0], IRQ_STATUS[3], IRQ_ENABLE and irq, one clk_fabric edge at a time. The
   // other IRQ_STATUS bits come from core events that this model does not time, so irq is known only while
   // IRQ_ENABLE holds no other bit.
   class usb3_video_ref_registers;
