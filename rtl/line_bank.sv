@@ -131,6 +131,7 @@ module line_bank #(
   sram_512x32 u_sram_lo (
     .clk        (clk),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .select     (port_select),
     .write      (port_write),
     .write_mask (port_mask[3:0]),
@@ -142,6 +143,7 @@ module line_bank #(
   sram_512x32 u_sram_hi (
     .clk        (clk),
     .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .select     (port_select),
     .write      (port_write),
     .write_mask (port_mask[7:4]),
