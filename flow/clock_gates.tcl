@@ -90,3 +90,43 @@ foreach inst [$block getInsts] {
     }
 }
 puts "CLOCK $gates core clock gates, $split spread wider than [expr {$column_pitch / $dbu}] um, $copies copies added"
+
+# SRAM CLOCK GATES
+# Each SRAM macro has a clock gate of its own that drives clk0 alone. The placer leaves it by
+# its enable register in the channel, up to 100 um from the pin, so it is moved 6 um outside
+# the macro edge that carries clk0, level with the pin. The gated net then stays a few microns
+# long and the macro shares no leaf with registers.
+set sram_gates {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $::env(SRAM)} continue
+    set clock_pin [$macro findITerm clk0]
+    set gated_net [$clock_pin getNet]
+    set gate ""
+    if {$gated_net ne "NULL" && [llength [$gated_net getITerms]] == 2} {
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match *lclkp* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+    }
+    if {$gate eq ""} {
+        error "clock_gates: clk0 of [$macro getName] is not driven by a clock gate of its own"
+    }
+    set macro_box [$macro getBBox]
+    set pin_box [$clock_pin getBBox]
+    set master [$gate getMaster]
+    if {[$pin_box xMin] - [$macro_box xMin] < 2 * $dbu} {
+        set x [expr {[$macro_box xMin] - 6 * $dbu - [$master getWidth]}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
+    } elseif {[$pin_box yMin] - [$macro_box yMin] < 2 * $dbu} {
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {[$macro_box yMin] - 6 * $dbu - [$master getHeight]}]
+    } else {
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {[$macro_box yMax] + 6 * $dbu}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    dict set sram_gates [$gate getName] [list $x $y]
+}
+puts "CLOCK [dict size $sram_gates] SRAM clock gates beside their clk0 pins"

@@ -74,13 +74,11 @@ foreach region $tap_regions {
     puts [format "CLOCK tap %-6s %4d clock pins, %.3f to %.3f ns" $region [llength [dict get $tap_pins $region]] $early $late]
 }
 
-# SRAM CLOCK DRIVERS
-# Each SRAM clock pin has a leaf buffer of its own, which the builder places and sizes by its
-# own wire estimate. Once routed, the SRAM pins came out up to 0.1 ns before the earliest
-# register, and a far buffer gave one pin a 1.2 ns edge. Each buffer is tried where the
-# builder put it and 10 um west of its macro beside the pin, in each size, fed from where the
-# builder hung it and from its region's tap, and kept where its pin comes nearest the
-# registers' mean late arrival with an edge of at most 0.15 ns.
+# SRAM CLOCK GATES
+# The builder balances each SRAM gate by its own estimate and may move it off the pin. Each
+# gate is put back beside its pin and tried in each size, fed from where the builder hung it
+# and from its region's tap, and kept where clk0 comes nearest the registers' mean late
+# arrival with an edge of at most 0.15 ns.
 estimate_parasitics -placement
 set register_arrivals {}
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
@@ -90,57 +88,39 @@ foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered 
 }
 set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 
-set sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_2
-    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)" *] -filter "name == clk0"] {
-    set name [get_full_name $pin]
-    set net [get_nets -of_objects $pin]
-    if {[llength [get_pins -of_objects $net]] != 2} {
-        puts "SRAM clock $name shares its leaf, left as built"
-        continue
-    }
-    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-
-    set macro [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set buffer [$block findInst [get_full_name $driver]]
-    lassign [[$macro findITerm clk0] getAvgXY] found pin_x pin_y
-    set built [$buffer getLocation]
-    set beside [list [expr {[[$macro getBBox] xMin] - 10 * $dbu - [[$buffer getMaster] getWidth]}] \
-        [expr {$pin_y - [[$buffer getMaster] getHeight] / 2}]]
-
-    set feed_input [lindex [lmap iterm [$buffer getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
-    set feeds [lsort -unique [list [$feed_input getNet] [dict get $tap_nets [region_of $pin_x]]]]
+set sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+dict for {name location} $sram_gates {
+    set gate [$block findInst $name]
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    set pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]] -filter "name == clk0"]
+    set clock_input [$gate findITerm CLK]
+    set feeds [lsort -unique [list [$clock_input getNet] [dict get $tap_nets [region_of [lindex $location 0]]]]]
+    $gate setLocation {*}$location
 
     set best ""
     foreach feed $feeds {
-        $feed_input disconnect
-        $feed_input connect $feed
-        foreach location [list $built $beside] {
-            $buffer setLocation {*}$location
-            estimate_parasitics -placement
-            foreach size $sizes {
-                replace_cell $driver $size
-                if {[get_property $pin slew_max] > 0.15} continue
-                set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-                if {$best eq "" || $error < $best_error} {
-                    set best $size
-                    set best_feed $feed
-                    set best_location $location
-                    set best_error $error
-                }
+        $clock_input disconnect
+        $clock_input connect $feed
+        estimate_parasitics -placement
+        foreach size $sizes {
+            replace_cell $cell $size
+            if {[get_property $pin slew_max] > 0.15} continue
+            set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $size
+                set best_feed $feed
+                set best_error $error
             }
         }
     }
     if {$best eq ""} {
-        error "clock_tree: no buffer size gives $name an edge of 0.15 ns"
+        error "clock_tree: no gate size gives [get_full_name $pin] an edge of 0.15 ns"
     }
-    $feed_input disconnect
-    $feed_input connect $best_feed
-    $buffer setLocation {*}$best_location
-    replace_cell $driver $best
+    $clock_input disconnect
+    $clock_input connect $best_feed
+    replace_cell $cell $best
     estimate_parasitics -placement
-    puts [format "SRAM clock %s: %s, %.3f ns from the register mean of %.3f ns, edge %.3f ns" $name $best \
+    puts [format "SRAM clock %s: %s, %.3f ns from the register mean of %.3f ns, edge %.3f ns" [get_full_name $pin] $best \
         [expr {[get_property $pin arrival_max_rise] - $target}] $target [get_property $pin slew_max]]
 }
 

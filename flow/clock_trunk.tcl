@@ -7,13 +7,12 @@ set db [ord::get_db]
 set trunk_spacing  670.0
 set trunk_inverter [$db findMaster sky130_fd_sc_hd__clkinv_16]
 set trunk_buffer   [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set sram_buffer    [$db findMaster sky130_fd_sc_hd__clkbuf_4]
 
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # CHANNEL AND TAPS
 # Each region's tap stands on the channel's centre line at the mean x of the clock pins that it
-# drives: flops, clock gates and SRAM clock pins.
+# drives: flops and clock gates, the SRAM macros' own gates among them.
 set channel_bottom [um [lindex [lsort -integer [lmap box $macro_boxes {
     expr {[$box yMin] == [$core yMin] ? [$box yMax] : [$core yMin]} }]] end]]
 set channel_top [um [lindex [lsort -integer [lmap box $macro_boxes {
@@ -37,8 +36,7 @@ foreach region $region_names {
 }
 
 # CELLS
-# Trunk cells are listed to be kept from repair. The SRAM buffers are left free, because they are
-# sized after the tree is built.
+# Trunk cells are listed to be kept from repair.
 set trunk_insts {}
 proc add_cell {name master x y input} {
     set inst [odb::dbInst_create $::block $master $name]
@@ -50,7 +48,7 @@ proc add_cell {name master x y input} {
         if {[$iterm isOutputSignal]} { $iterm connect $output }
     }
     $output setSigType CLOCK
-    if {$master ne $::sram_buffer} { lappend ::trunk_insts $inst }
+    lappend ::trunk_insts $inst
     return $output
 }
 
@@ -98,32 +96,10 @@ foreach side {west east} {
     }
 }
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own just outside the macro edge that carries it, so
-# that no SRAM shares a leaf of the tree with registers. A shared leaf gave one pin a 0.32 ns
-# edge and made it 0.1 ns later than every register.
+# SINKS
 foreach region $tap_regions {
     set net [dict get $tap_nets $region]
-    foreach iterm [dict get $sinks $region] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $::env(SRAM)} {
-            $iterm connect $net
-            continue
-        }
-        set macro [$inst getBBox]
-        set pin [$iterm getBBox]
-        set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-        set y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-        if {[$pin xMin] - [$macro xMin] < 2 * $dbu} {
-            set x [expr {[um [$macro xMin]] - 6.0}]
-        } elseif {[$pin yMin] - [$macro yMin] < 2 * $dbu} {
-            set y [expr {[um [$macro yMin]] - 6.0}]
-        } else {
-            set y [expr {[um [$macro yMax]] + 6.0}]
-        }
-        set buffer_net [add_cell "clock_sram_[$inst getName]" $sram_buffer $x $y $net]
-        $iterm connect $buffer_net
-    }
+    foreach iterm [dict get $sinks $region] { $iterm connect $net }
 }
 
 foreach region $tap_regions {
