@@ -31,8 +31,9 @@ proc region_of {x} {
 # The tree builder balances the core tree to its slowest branch, and a gate whose registers lie
 # far apart needs a long branch of its own (one spread over 2.2 mm added 0.9 ns to the whole
 # core). A core clock gate whose registers spread wider than a bank column therefore gets a copy
-# for each further region that holds some of them, with the same enable and test enable, and
-# the gate and each copy stand at the middle of their own registers.
+# for each further region that holds some of them, with the same enable and test enable. Every
+# gate and copy stands at the middle of its own registers, since the placer leaves some gates by
+# their enable logic up to 700 um away.
 set column_pitch [expr {[lindex $column_starts 1] - [lindex $column_starts 0]}]
 set gates  0
 set split  0
@@ -45,17 +46,22 @@ foreach inst [$block getInsts] {
     set gated_net [[$inst findITerm GCLK] getNet]
 
     set groups [dict create]
+    set members {}
     set west_x  ""
     set east_x  ""
     foreach iterm [$gated_net getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         dict lappend groups [region_of $x] $iterm
+        lappend members $iterm
         if {$west_x eq "" || $x < $west_x} { set west_x $x }
         if {$east_x eq "" || $x > $east_x} { set east_x $x }
     }
-    if {$east_x - $west_x <= $column_pitch} continue
-    incr split
+    if {$east_x - $west_x <= $column_pitch} {
+        set groups [dict create all $members]
+    } else {
+        incr split
+    }
     set largest ""
     dict for {region members} $groups {
         if {$largest eq "" || [llength $members] > [llength [dict get $groups $largest]]} { set largest $region }

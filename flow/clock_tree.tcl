@@ -23,11 +23,22 @@ set_dont_touch [lmap inst $trunk_insts { get_cells [$inst getName] }]
 detailed_placement
 
 # TREES
-# The tree builder grows a tree under each tap and adds delay on the trunk ahead of the taps
-# that it reaches early, so that every core clock pin lands together. The link and fabric
-# trees are the builder's own.
+# The trunk's nets are held from the tree builder, which then grows a tree under each tap and
+# balances the taps below them, with nothing added on the trunk. Given the tap nets alone
+# (-clk_nets), it balanced no tap against another and left 0.47 ns of skew once routed. The
+# hold is lifted once the tree stands, so that the antenna repair can reach the trunk.
+set trunk_nets [list $root_net]
+foreach inst $trunk_insts {
+    if {[string match clock_tap_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend trunk_nets [$iterm getNet] }
+    }
+}
+set trunk_nets [lmap net $trunk_nets { get_nets [$net getName] }]
+set_dont_touch $trunk_nets
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 0.15
+unset_dont_touch $trunk_nets
 
 # The spare flops are kept from repair again.
 foreach inst [$block getInsts] {
@@ -35,7 +46,6 @@ foreach inst [$block getInsts] {
 }
 
 # TAP ARRIVALS
-# The spread of each tap's clock pins, gated registers included, goes to the log.
 proc clock_pins_below {net} {
     set pins {}
     set nets [list $net]
@@ -46,82 +56,59 @@ proc clock_pins_below {net} {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {[string match *lclkp* $master]} {
-                lappend nets [[$inst findITerm GCLK] getNet]
+                if {[[$iterm getMTerm] getName] eq "CLK"} { lappend nets [[$inst findITerm GCLK] getNet] }
             } elseif {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} { lappend nets [$out getNet] }
                 }
-            } else {
-                lappend pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            } elseif {![string match *diode* $master]} {
+                lappend pins [get_pins [string map {\\ {} [ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
             }
         }
     }
     return $pins
 }
-
-proc arrival_range {pins} {
-    set values [lmap pin $pins { get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise }]
-    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
 estimate_parasitics -placement
-set tap_pins [dict create]
 foreach region $tap_regions {
-    dict set tap_pins $region [clock_pins_below [dict get $tap_nets $region]]
-}
-foreach region $tap_regions {
-    lassign [arrival_range [dict get $tap_pins $region]] early late
-    puts [format "CLOCK tap %-6s %4d clock pins, %.3f to %.3f ns" $region [llength [dict get $tap_pins $region]] $early $late]
+    set values [lmap pin [clock_pins_below [dict get $tap_nets $region]] { get_property $pin arrival_max_rise }]
+    set tap [get_pins -of_objects [get_nets [[dict get $tap_nets $region] getName]] -filter "direction == output"]
+    puts [format "CLOCK tap %-6s %.3f ns, %4d clock pins, %.3f to %.3f ns" $region [get_property $tap arrival_max_rise] \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 # SRAM CLOCK GATES
-# The builder balances each SRAM gate by its own estimate and may move it off the pin. Each
-# gate is put back beside its pin and tried in each size, fed from where the builder hung it
-# and from its region's tap, and kept where clk0 comes nearest the registers' mean late
-# arrival with an edge of at most 0.15 ns.
-estimate_parasitics -placement
+# The builder leaves the SRAM gates small and may move them off the pin. Each is put back beside
+# its pin and given the size whose clk0 comes nearest the registers' mean late arrival with an
+# edge of at most 0.15 ns.
 set register_arrivals {}
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq $::env(SRAM)} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM)} continue
     lappend register_arrivals [get_property $pin arrival_max_rise]
 }
-set target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 
 set sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 dict for {name location} $sram_gates {
-    set gate [$block findInst $name]
+    [$block findInst $name] setLocation {*}$location
+    estimate_parasitics -placement
     set cell [get_cells [string map {[ \\[ ] \\]} $name]]
     set pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]] -filter "name == clk0"]
-    set clock_input [$gate findITerm CLK]
-    set feeds [lsort -unique [list [$clock_input getNet] [dict get $tap_nets [region_of [lindex $location 0]]]]]
-    $gate setLocation {*}$location
-
     set best ""
-    foreach feed $feeds {
-        $clock_input disconnect
-        $clock_input connect $feed
-        estimate_parasitics -placement
-        foreach size $sizes {
-            replace_cell $cell $size
-            if {[get_property $pin slew_max] > 0.15} continue
-            set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $size
-                set best_feed $feed
-                set best_error $error
-            }
+    foreach size $sizes {
+        replace_cell $cell $size
+        if {[get_property $pin slew_max] > 0.15} continue
+        set error [expr {abs([get_property $pin arrival_max_rise] - $register_mean)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $size
+            set best_error $error
         }
     }
     if {$best eq ""} {
         error "clock_tree: no gate size gives [get_full_name $pin] an edge of 0.15 ns"
     }
-    $clock_input disconnect
-    $clock_input connect $best_feed
     replace_cell $cell $best
-    estimate_parasitics -placement
-    puts [format "SRAM clock %s: %s, %.3f ns from the register mean of %.3f ns, edge %.3f ns" [get_full_name $pin] $best \
-        [expr {[get_property $pin arrival_max_rise] - $target}] $target [get_property $pin slew_max]]
+    puts [format "SRAM clock %s: %s, %+.3f ns from the register mean of %.3f ns, edge %.3f ns" [get_full_name $pin] $best \
+        [expr {[get_property $pin arrival_max_rise] - $register_mean}] $register_mean [get_property $pin slew_max]]
 }
 
 # PORT BUDGETS

@@ -11,8 +11,11 @@ set trunk_buffer   [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # CHANNEL AND TAPS
-# Each region's tap stands on the channel's centre line at the mean x of the clock pins that it
-# drives: flops and clock gates, the SRAM macros' own gates among them.
+# Each region's tap stands on the channel's centre line midway between the outermost clock pins
+# that it drives: flops and clock gates, the SRAM macros' own gates among them. A region whose
+# pins clock fewer than tap_least_registers registers has no tap of its own and hangs on the
+# next region toward the root, which saves a trunk piece and the tap's early, lightly loaded
+# tree.
 set channel_bottom [um [lindex [lsort -integer [lmap box $macro_boxes {
     expr {[$box yMin] == [$core yMin] ? [$box yMax] : [$core yMin]} }]] end]]
 set channel_top [um [lindex [lsort -integer [lmap box $macro_boxes {
@@ -20,19 +23,50 @@ set channel_top [um [lindex [lsort -integer [lmap box $macro_boxes {
 set channel_y [expr {($channel_bottom + $channel_top) / 2.0}]
 
 set root_net [$block findNet clk_core]
-foreach region $region_names { dict set sinks $region {} }
+set pin_box [[lindex [$root_net getBTerms] 0] getBBox]
+set pin_x   [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+
+proc region_x {region} {
+    set index [lsearch $::region_names $region]
+    set end [expr {$index + 1 < [llength $::region_starts] ? [lindex $::region_starts $index+1] : [$::core xMax]}]
+    return [um [expr {([lindex $::region_starts $index] + $end) / 2}]]
+}
+proc registers_behind {iterm} {
+    set inst [$iterm getInst]
+    if {![string match *lclkp* [[$inst getMaster] getName]]} { return 1 }
+    return [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+}
+foreach region $region_names {
+    dict set sinks $region {}
+    dict set registers $region 0
+}
 foreach iterm [$root_net getITerms] {
     lassign [$iterm getAvgXY] found x y
     dict lappend sinks [region_of $x] $iterm
+    dict incr registers [region_of $x] [registers_behind $iterm]
 }
+
+set tap_least_registers 200
+set west_regions [lreverse [lmap region $region_names { if {[region_x $region] < $pin_x} { set region } else continue }]]
+set east_regions [lmap region $region_names { if {[region_x $region] >= $pin_x} { set region } else continue }]
+foreach side [list $west_regions $east_regions] {
+    for {set index [expr {[llength $side] - 1}]} {$index > 0} {incr index -1} {
+        set region [lindex $side $index]
+        if {[dict get $registers $region] >= $tap_least_registers} continue
+        set inner [lindex $side [expr {$index - 1}]]
+        dict set sinks $inner [concat [dict get $sinks $inner] [dict get $sinks $region]]
+        dict incr registers $inner [dict get $registers $region]
+        dict set sinks $region {}
+    }
+}
+
 set tap_regions {}
 foreach region $region_names {
     set members [dict get $sinks $region]
     if {![llength $members]} continue
     lappend tap_regions $region
-    set total 0.0
-    foreach iterm $members { set total [expr {$total + [um [lindex [$iterm getAvgXY] 1]]}] }
-    dict set tap_x $region [expr {$total / [llength $members]}]
+    set xs [lmap iterm $members { um [lindex [$iterm getAvgXY] 1] }]
+    dict set tap_x $region [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
 }
 
 # CELLS
@@ -55,8 +89,6 @@ proc add_cell {name master x y input} {
 # ROOT AND SPUR
 # The root inverter stands just inside the core above the pin, and its piece of wire runs north
 # through the gap between bank columns 1 and 2 to the channel.
-set pin_box [[lindex [$root_net getBTerms] 0] getBBox]
-set pin_x   [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set root_y  [expr {[um [$core yMin]] + 4.0}]
 if {$channel_y - $root_y > $trunk_spacing} { error "clock_trunk: the spur is longer than one piece" }
 foreach iterm [$root_net getITerms] { $iterm disconnect }
