@@ -217,9 +217,9 @@ check-place: $(STITCH_DB)
 	@cmp $(BUILD)/stitch/$(DESIGN_TOP).pins.csv $(PIN_TABLE) && echo "PASS pin table: the stitched layout's pins equal $(PIN_TABLE)"
 
 # Clock insertion delay and skew at the slow corner on the routed block, SRAM clock pins
-# included. The ECO freezes the tree, so the base's insertion is held 0.4 ns under the plan's
-# 4.0 ns; the speed grade has no ECO and is held to the plan's limit.
-MAX_INSERTION ?= 3.6
+# included. Every level is held to the same insertion delay, and the skew limit stands in the
+# script.
+MAX_INSERTION ?= 3.0
 CLOCK_REPORT = MAX_INSERTION=$(MAX_INSERTION) CHECK_DEF=$(FINAL_DEF) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(BUILD)/final/$(DESIGN_TOP).slow.spef \
     CLOCK_LIB=$(SLOW_LIB) $(OPENROAD) scripts/clock_report.tcl
 
@@ -272,7 +272,7 @@ clean-flow:
 # The grade is built from the same sources in its own folder, with the core period of its
 # design file: make grade-TARGET runs TARGET for it (grade-final, grade-handoff and so on).
 GRADE_BUILD := build/g100
-GRADE_VARS  := BUILD=$(GRADE_BUILD) DESIGN_FILE=designs/usb3_video_100.json VIEW_NAME=usb3_video_100 MAX_INSERTION=4.0
+GRADE_VARS  := BUILD=$(GRADE_BUILD) DESIGN_FILE=designs/usb3_video_100.json VIEW_NAME=usb3_video_100
 
 grade-%:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*

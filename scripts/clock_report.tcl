@@ -21,8 +21,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 # LIMITS
 # The core clock tree must reach every register and SRAM clock pin within the insertion delay
 # and skew below. The small link and fabric trees are held to the same figures.
-set max_insertion [expr {[info exists ::env(MAX_INSERTION)] ? $::env(MAX_INSERTION) : 4.0}]
-set max_skew      [expr {[info exists ::env(MAX_SKEW)] ? $::env(MAX_SKEW) : 0.3}]
+set max_insertion [expr {[info exists ::env(MAX_INSERTION)] ? $::env(MAX_INSERTION) : 3.0}]
+set max_skew      [expr {[info exists ::env(MAX_SKEW)] ? $::env(MAX_SKEW) : 0.25}]
 puts "Corner [file tail $::env(CLOCK_LIB)], parasitics $parasitics"
 puts "Limits: insertion delay $max_insertion ns, skew $max_skew ns"
 
