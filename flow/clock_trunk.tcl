@@ -7,13 +7,15 @@ set db [ord::get_db]
 set trunk_spacing  670.0
 set trunk_inverter [$db findMaster sky130_fd_sc_hd__clkinv_16]
 set trunk_buffer   [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set sram_buffer    [$db findMaster sky130_fd_sc_hd__clkbuf_4]
 
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
 # CHANNEL AND TAPS
-# Each region's tap stands on the channel's centre line at the mean x of the clock pins that it
-# drives: flops, clock gates and SRAM clock pins.
+# Each region's tap stands on the channel's centre line midway between the outermost clock pins
+# that it drives: flops and clock gates, the SRAM macros' own gates among them. A region whose
+# pins clock fewer than tap_least_registers registers has no tap of its own and hangs on the
+# next region toward the root, which saves a trunk piece and the tap's early, lightly loaded
+# tree.
 set channel_bottom [um [lindex [lsort -integer [lmap box $macro_boxes {
     expr {[$box yMin] == [$core yMin] ? [$box yMax] : [$core yMin]} }]] end]]
 set channel_top [um [lindex [lsort -integer [lmap box $macro_boxes {
@@ -21,24 +23,54 @@ set channel_top [um [lindex [lsort -integer [lmap box $macro_boxes {
 set channel_y [expr {($channel_bottom + $channel_top) / 2.0}]
 
 set root_net [$block findNet clk_core]
-foreach region $region_names { dict set sinks $region {} }
+set pin_box [[lindex [$root_net getBTerms] 0] getBBox]
+set pin_x   [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+
+proc region_x {region} {
+    set index [lsearch $::region_names $region]
+    set end [expr {$index + 1 < [llength $::region_starts] ? [lindex $::region_starts $index+1] : [$::core xMax]}]
+    return [um [expr {([lindex $::region_starts $index] + $end) / 2}]]
+}
+proc registers_behind {iterm} {
+    set inst [$iterm getInst]
+    if {![string match *lclkp* [[$inst getMaster] getName]]} { return 1 }
+    return [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+}
+foreach region $region_names {
+    dict set sinks $region {}
+    dict set registers $region 0
+}
 foreach iterm [$root_net getITerms] {
     lassign [$iterm getAvgXY] found x y
     dict lappend sinks [region_of $x] $iterm
+    dict incr registers [region_of $x] [registers_behind $iterm]
 }
+
+set tap_least_registers 200
+set west_regions [lreverse [lmap region $region_names { if {[region_x $region] < $pin_x} { set region } else continue }]]
+set east_regions [lmap region $region_names { if {[region_x $region] >= $pin_x} { set region } else continue }]
+foreach side [list $west_regions $east_regions] {
+    for {set index [expr {[llength $side] - 1}]} {$index > 0} {incr index -1} {
+        set region [lindex $side $index]
+        if {[dict get $registers $region] >= $tap_least_registers} continue
+        set inner [lindex $side [expr {$index - 1}]]
+        dict set sinks $inner [concat [dict get $sinks $inner] [dict get $sinks $region]]
+        dict incr registers $inner [dict get $registers $region]
+        dict set sinks $region {}
+    }
+}
+
 set tap_regions {}
 foreach region $region_names {
     set members [dict get $sinks $region]
     if {![llength $members]} continue
     lappend tap_regions $region
-    set total 0.0
-    foreach iterm $members { set total [expr {$total + [um [lindex [$iterm getAvgXY] 1]]}] }
-    dict set tap_x $region [expr {$total / [llength $members]}]
+    set xs [lmap iterm $members { um [lindex [$iterm getAvgXY] 1] }]
+    dict set tap_x $region [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
 }
 
 # CELLS
-# Trunk cells are listed to be kept from repair. The SRAM buffers are left free, because they are
-# sized after the tree is built.
+# Trunk cells are listed to be kept from repair.
 set trunk_insts {}
 proc add_cell {name master x y input} {
     set inst [odb::dbInst_create $::block $master $name]
@@ -50,15 +82,13 @@ proc add_cell {name master x y input} {
         if {[$iterm isOutputSignal]} { $iterm connect $output }
     }
     $output setSigType CLOCK
-    if {$master ne $::sram_buffer} { lappend ::trunk_insts $inst }
+    lappend ::trunk_insts $inst
     return $output
 }
 
 # ROOT AND SPUR
 # The root inverter stands just inside the core above the pin, and its piece of wire runs north
 # through the gap between bank columns 1 and 2 to the channel.
-set pin_box [[lindex [$root_net getBTerms] 0] getBBox]
-set pin_x   [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set root_y  [expr {[um [$core yMin]] + 4.0}]
 if {$channel_y - $root_y > $trunk_spacing} { error "clock_trunk: the spur is longer than one piece" }
 foreach iterm [$root_net getITerms] { $iterm disconnect }
@@ -98,32 +128,10 @@ foreach side {west east} {
     }
 }
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin gets a buffer of its own just outside the macro edge that carries it, so
-# that no SRAM shares a leaf of the tree with registers. A shared leaf gave one pin a 0.32 ns
-# edge and made it 0.1 ns later than every register.
+# SINKS
 foreach region $tap_regions {
     set net [dict get $tap_nets $region]
-    foreach iterm [dict get $sinks $region] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ne $::env(SRAM)} {
-            $iterm connect $net
-            continue
-        }
-        set macro [$inst getBBox]
-        set pin [$iterm getBBox]
-        set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-        set y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-        if {[$pin xMin] - [$macro xMin] < 2 * $dbu} {
-            set x [expr {[um [$macro xMin]] - 6.0}]
-        } elseif {[$pin yMin] - [$macro yMin] < 2 * $dbu} {
-            set y [expr {[um [$macro yMin]] - 6.0}]
-        } else {
-            set y [expr {[um [$macro yMax]] + 6.0}]
-        }
-        set buffer_net [add_cell "clock_sram_[$inst getName]" $sram_buffer $x $y $net]
-        $iterm connect $buffer_net
-    }
+    foreach iterm [dict get $sinks $region] { $iterm connect $net }
 }
 
 foreach region $tap_regions {
