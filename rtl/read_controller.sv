@@ -2,6 +2,7 @@
 module read_controller (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   input  logic        flush,
 
   // DATA PACKET DESCRIPTOR
@@ -107,18 +108,25 @@ module read_controller (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (load_next) begin
-      next_bank       <= desc_bank;
-      next_header     <= desc_packet == 3'd0;
-      next_last_slot  <= words_out;
-      next_data_words <= words_of_data;
-      next_has_reads  <= has_reads;
-      next_read_last  <= words_spanned;
-      next_addr_pair  <= (desc_packet == 3'd0) ? 8'd0 : 8'({desc_packet, 6'd0} - 9'd1);
-      next_pad        <= 3'd0 - desc_bytes[2:0];
-      next_tail       <= desc_bytes[2:0];
-    end
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk         (clk_core),
+    .enable      (load_next),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_bank       <= desc_bank;
+    next_header     <= desc_packet == 3'd0;
+    next_last_slot  <= words_out;
+    next_data_words <= words_of_data;
+    next_has_reads  <= has_reads;
+    next_read_last  <= words_spanned;
+    next_addr_pair  <= (desc_packet == 3'd0) ? 8'd0 : 8'({desc_packet, 6'd0} - 9'd1);
+    next_pad        <= 3'd0 - desc_bytes[2:0];
+    next_tail       <= desc_bytes[2:0];
   end
 
   // CURRENT PACKET
@@ -169,19 +177,40 @@ module read_controller (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // The packet's fields load once a packet, and the slot and address move on every issue
+  logic current_clk;
+  logic slot_clk;
+
+  clock_gate u_current_gate (
+    .clk         (clk_core),
+    .enable      (load_current),
+    .test_enable (scan_en),
+    .gated_clk   (current_clk)
+  );
+
+  clock_gate u_slot_gate (
+    .clk         (clk_core),
+    .enable      (load_current | issue),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
+    current_bank       <= next_bank;
+    current_header     <= next_header;
+    current_last_slot  <= next_last_slot;
+    current_data_words <= next_data_words;
+    current_has_reads  <= next_has_reads;
+    current_read_last  <= next_read_last;
+    current_pad        <= next_pad;
+    current_tail       <= next_tail;
+  end
+
+  always_ff @(posedge slot_clk) begin
     if (load_current) begin
-      current_bank       <= next_bank;
-      current_header     <= next_header;
-      current_last_slot  <= next_last_slot;
-      current_data_words <= next_data_words;
-      current_has_reads  <= next_has_reads;
-      current_read_last  <= next_read_last;
-      current_addr       <= {next_addr_pair, 1'b0};
-      current_pad        <= next_pad;
-      current_tail       <= next_tail;
-      slot               <= 8'd0;
-    end else if (issue) begin
+      current_addr <= {next_addr_pair, 1'b0};
+      slot         <= 8'd0;
+    end else begin
       slot <= slot + 8'd1;
       if (issue_read) begin
         current_addr <= current_addr + 9'd1;
@@ -230,11 +259,18 @@ module read_controller (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (issue && issue_read) begin
-      rd_req_bank <= current_bank;
-      rd_req_addr <= current_addr;
-    end
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk_core),
+    .enable      (issue & issue_read),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    rd_req_bank <= current_bank;
+    rd_req_addr <= current_addr;
   end
 
   // WORDS IN FLIGHT
@@ -260,14 +296,19 @@ module read_controller (
   // A slot enters at the position of its bank latency and leaves at position 0
   // in the cycle its word is on rd_data. A flush drops the slots but keeps the
   // read marks, because those words still arrive.
-  // The two bit arrays are packed because the sign-off comparison with the netlist did
-  // not pair the stages of unpacked one-bit arrays by their index.
-  logic [MAX_LATENCY:0] line_valid;
-  logic [MAX_LATENCY:0] line_read;
-  slot_info_t line_info  [MAX_LATENCY + 1];
-  logic       line_enter [MAX_LATENCY + 1];
+  // Each position's fields load only when a slot or a read mark moves into it, and they are
+  // read only behind line_valid or line_read, so a position above the bank's latency stays still.
+  // The arrays of registers are packed. The sign-off comparison with the netlist did not pair
+  // the stages of unpacked one-bit arrays by their index, and an unpacked line_info is read as a
+  // memory whose stages load on different clocks, which the mutant proofs cannot model.
+  logic [MAX_LATENCY:0]       line_valid;
+  logic [MAX_LATENCY:0]       line_read;
+  slot_info_t [MAX_LATENCY:0] line_info;
+  logic                       line_enter [MAX_LATENCY + 1];
 
   for (genvar position = 0; position <= MAX_LATENCY; position++) begin : g_line
+    logic info_clk;
+
     assign line_enter[position] = issue && int'(latency) == position;
 
     if (position == MAX_LATENCY) begin : g_top
@@ -281,7 +322,14 @@ module read_controller (
         end
       end
 
-      always_ff @(posedge clk_core) begin
+      clock_gate u_info_gate (
+        .clk         (clk_core),
+        .enable      (line_enter[position]),
+        .test_enable (scan_en),
+        .gated_clk   (info_clk)
+      );
+
+      always_ff @(posedge info_clk) begin
         line_info[position] <= new_slot;
       end
     end else begin : g_lower
@@ -298,7 +346,14 @@ module read_controller (
         end
       end
 
-      always_ff @(posedge clk_core) begin
+      clock_gate u_info_gate (
+        .clk         (clk_core),
+        .enable      (line_enter[position] | line_valid[position+1] | line_read[position+1]),
+        .test_enable (scan_en),
+        .gated_clk   (info_clk)
+      );
+
+      always_ff @(posedge info_clk) begin
         line_info[position] <= line_enter[position] ? new_slot : line_info[position+1];
       end
     end

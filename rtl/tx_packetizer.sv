@@ -272,11 +272,18 @@ module tx_packetizer #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (launch_fire) begin
-      tag_stream[tag_index] <= launch_stream;
-      tag_kind[tag_index]   <= launch_tag;
-    end
+  logic tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk         (clk_core),
+    .enable      (launch_fire),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    tag_stream[tag_index] <= launch_stream;
+    tag_kind[tag_index]   <= launch_tag;
   end
 
   // HEADERS WAITING PER STREAM
@@ -404,6 +411,7 @@ module tx_packetizer #(
   read_controller u_read_controller (
     .clk_core,
     .rst_core_n,
+    .scan_en,
     .flush,
     .desc_valid        (descriptor_count != 3'd0),
     .desc_ready,
