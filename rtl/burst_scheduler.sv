@@ -94,6 +94,7 @@ module burst_scheduler
   logic [2:0]  line_count_d  [NUM_STREAMS];
   logic [2:0]  packet_d      [NUM_STREAMS];
 
+  logic [NUM_STREAMS-1:0] line_queue_write;
   logic [NUM_STREAMS-1:0] desc_write;
   logic [2:0]             desc_slot;
   logic [1:0]             desc_bank;
@@ -368,12 +369,13 @@ module burst_scheduler
     launch_bytes_d  = launch_bytes;
     launch_eob_d    = launch_eob;
 
-    desc_write  = '0;
-    desc_slot   = 3'd0;
-    desc_bank   = 2'd0;
-    desc_packet = 3'd0;
-    desc_bytes  = 11'd0;
-    desc_last   = 1'b0;
+    line_queue_write = '0;
+    desc_write       = '0;
+    desc_slot        = 3'd0;
+    desc_bank        = 2'd0;
+    desc_packet      = 3'd0;
+    desc_bytes       = 11'd0;
+    desc_last        = 1'b0;
 
     for (int s = 0; s < NUM_STREAMS; s++) begin
       if (load && found && chosen == 2'(s)) begin
@@ -415,6 +417,7 @@ module burst_scheduler
             desc_last       = next_last[s];
             tail_d[s]       = tail_d[s] + 5'd1;
             if (next_last[s]) begin
+              line_queue_write[s] = 1'b1;
               for (int i = 0; i < NUM_BANKS - 1; i++) begin
                 line_bank_d[s][i]  = line_bank_d[s][i + 1];
                 line_bytes_d[s][i] = line_bytes_d[s][i + 1];
@@ -447,6 +450,7 @@ module burst_scheduler
     for (int s = 0; s < NUM_STREAMS; s++) begin
       if (line_done_valid && line_done_stream == 2'(s) && cfg_stream_enable[s]
           && line_count_d[s] < 3'(NUM_BANKS)) begin
+        line_queue_write[s] = 1'b1;
         line_bank_d[s][line_count_d[s][1:0]]  = line_done_bank;
         line_bytes_d[s][line_count_d[s][1:0]] = line_done_bytes;
         line_count_d[s] = line_count_d[s] + 3'd1;
@@ -505,10 +509,6 @@ module burst_scheduler
         stall_due_q[s]  <= 1'b0;
         line_count_q[s] <= 3'd0;
         packet_q[s]     <= 3'd0;
-        for (int i = 0; i < NUM_BANKS; i++) begin
-          line_bank_q[s][i]  <= 2'd0;
-          line_bytes_q[s][i] <= 13'd0;
-        end
       end
       release_pending_q <= '0;
       for (int b = 0; b < NUM_BANKS; b++) begin
@@ -529,8 +529,6 @@ module burst_scheduler
       host_flow_q       <= host_flow_d;
       nrdy_due_q        <= nrdy_due_d;
       stall_due_q       <= stall_due_d;
-      line_bank_q       <= line_bank_d;
-      line_bytes_q      <= line_bytes_d;
       line_count_q      <= line_count_d;
       packet_q          <= packet_d;
       release_pending_q <= release_pending_d;
@@ -543,10 +541,55 @@ module burst_scheduler
     end
   end
 
+  // LINE QUEUES
+  // A stream's queue moves only when one of its lines is done or a line's last packet is
+  // launched. This gate and the launch gate below also open during reset, so that a reset held
+  // from the first instant still reaches their registers in a simulator that sees no falling
+  // edge on it.
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_line_queue
+    logic queue_clk;
+
+    clock_gate u_queue_gate (
+      .clk         (clk_core),
+      .enable      (line_queue_write[s] | ~rst_core_n),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        for (int i = 0; i < NUM_BANKS; i++) begin
+          line_bank_q[s][i]  <= 2'd0;
+          line_bytes_q[s][i] <= 13'd0;
+        end
+      end else begin
+        line_bank_q[s]  <= line_bank_d[s];
+        line_bytes_q[s] <= line_bytes_d[s];
+      end
+    end
+  end
+
   // LAUNCH REGISTER
+  // The packet fields change only with a grant
+  logic launch_clk;
+
+  clock_gate u_launch_gate (
+    .clk         (clk_core),
+    .enable      ((load & found) | ~rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (launch_clk)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      launch_valid  <= 1'b0;
+      launch_valid <= 1'b0;
+    end else begin
+      launch_valid <= launch_valid_d;
+    end
+  end
+
+  always_ff @(posedge launch_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       launch_kind   <= KIND_DATA;
       launch_stream <= 2'd0;
       launch_seq    <= 5'd0;
@@ -556,7 +599,6 @@ module burst_scheduler
       launch_bytes  <= 11'd0;
       launch_eob    <= 1'b0;
     end else begin
-      launch_valid  <= launch_valid_d;
       launch_kind   <= launch_kind_d;
       launch_stream <= launch_stream_d;
       launch_seq    <= launch_seq_d;
