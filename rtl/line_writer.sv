@@ -22,6 +22,7 @@ module line_writer
   input  logic [MAX_STREAMS-1:0][12:0] cfg_payload_bytes,
   input  logic [MAX_STREAMS-1:0][11:0] cfg_frame_lines,
   input  logic [15:0]                  cfg_stall_limit,
+  input  logic                         cfg_changed,
 
   // bank release and read activity from the east end
   input  logic                         bank_release_valid,
@@ -103,7 +104,17 @@ module line_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The copies follow the registers one cycle behind, and load only in that cycle
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (cfg_changed),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     for (int s = 0; s < 4; s++) begin
       line_length[s]       <= cfg_payload_bytes[s % MAX_STREAMS] - 13'(PAYLOAD_HEADER_BYTES);
       line_length_valid[s] <= cfg_payload_bytes[s % MAX_STREAMS] >= 13'(PAYLOAD_HEADER_BYTES + 1)
@@ -461,7 +472,28 @@ module line_writer
   end
 
   // STALL AND FRAME COUNTERS
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The stall count runs only between lines and is back at zero when a line is taken, and a
+  // frame count moves only when a line's first beat is at the head. Both gates open during reset
+  // as well, so that a reset held from the first instant still reaches the counters in a
+  // simulator that sees no falling edge on it.
+  logic stall_clk;
+  logic frame_clk;
+
+  clock_gate u_stall_gate (
+    .clk         (clk),
+    .enable      (first_beat | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stall_clk)
+  );
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      ((head_valid & first_beat) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge stall_clk or negedge rst_n) begin
     if (!rst_n) begin
       stall_count <= 16'd0;
     end else if (head_valid && first_beat && !take_first) begin
@@ -472,17 +504,35 @@ module line_writer
   end
 
   // Lines before the first start of frame after reset or enable are beyond the count
+  logic [3:0] frame_counted;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      frame_counted[s] = enable[s] && pop && first_beat && head_stream == 2'(s) && !beyond_frame;
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        if (frame_counted[s]) begin
+          frame_count[s] <= count_after;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_count   <= '0;
       frame_closed  <= 4'b1111;
       close_pending <= 4'b0000;
     end else begin
       for (int s = 0; s < 4; s++) begin
         if (!enable[s]) begin
           frame_closed[s] <= 1'b1;
-        end else if (pop && first_beat && head_stream == 2'(s) && !beyond_frame) begin
-          frame_count[s]  <= count_after;
+        end else if (frame_counted[s]) begin
           frame_closed[s] <= 1'b0;
         end else if (early_end && head_stream == 2'(s)) begin
           frame_closed[s] <= 1'b1;

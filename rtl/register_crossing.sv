@@ -38,6 +38,7 @@ module register_crossing
   output logic [MAX_STREAMS-1:0][12:0] cfg_payload_bytes,
   output logic [MAX_STREAMS-1:0][11:0] cfg_frame_lines,
   output logic [MAX_STREAMS-1:0]       cfg_clear_halt,
+  output logic                         cfg_changed,      // a register above was written in the cycle before
 
   // status
   input  logic [MAX_STREAMS-1:0][2:0]  stat_banks_held,
@@ -115,11 +116,14 @@ module register_crossing
   // CONFIGURATION REGISTERS
   // Both gates also open during reset, so that a reset held from the first instant still
   // reaches these registers in a simulator that sees no falling edge on it.
+  logic config_write;
   logic config_clk;
+
+  assign config_write = write_device | write_stall_limit | (|write_control) | (|write_payload) | (|write_frame);
 
   clock_gate u_config_gate (
     .clk         (clk_core),
-    .enable      (write_device | write_stall_limit | (|write_control) | (|write_payload) | (|write_frame) | ~rst_core_n),
+    .enable      (config_write | ~rst_core_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -155,6 +159,15 @@ module register_crossing
           cfg_frame_lines[s] <= fabric_write_data[11:0];
         end
       end
+    end
+  end
+
+  // Set through reset, so that copies of the configuration elsewhere load the reset values too
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cfg_changed <= 1'b1;
+    end else begin
+      cfg_changed <= config_write;
     end
   end
 

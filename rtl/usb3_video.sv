@@ -90,6 +90,7 @@ module usb3_video
   logic [MAX_STREAMS-1:0][12:0] cfg_payload_bytes;
   logic [MAX_STREAMS-1:0][11:0] cfg_frame_lines;
   logic [MAX_STREAMS-1:0]       cfg_clear_halt;
+  logic                         cfg_changed;
   logic [MAX_STREAMS-1:0][2:0]  stat_banks_held;
   logic [MAX_STREAMS-1:0]       stat_halted;
   logic [MAX_STREAMS-1:0][4:0]  stat_next_sequence;
@@ -161,6 +162,7 @@ module usb3_video
     .cfg_payload_bytes  (cfg_payload_bytes),
     .cfg_frame_lines    (cfg_frame_lines),
     .cfg_stall_limit    (cfg_stall_limit),
+    .cfg_changed        (cfg_changed),
     .bank_release_valid (release_valid_bus[0]),
     .bank_release_bank  (release_bank_bus[0]),
     .bank_read_busy     (bank_read_busy),
@@ -728,6 +730,7 @@ module usb3_video
     .cfg_payload_bytes       (cfg_payload_bytes),
     .cfg_frame_lines         (cfg_frame_lines),
     .cfg_clear_halt          (cfg_clear_halt),
+    .cfg_changed             (cfg_changed),
     .stat_banks_held         (stat_banks_held),
     .stat_halted             (stat_halted),
     .stat_next_sequence      (stat_next_sequence),
