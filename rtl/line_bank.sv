@@ -1,7 +1,8 @@
 // One bank column: two SRAM macros, their port register and one stage of each long bus.
 module line_bank #(
-  parameter int BANK       = 0,
-  parameter int EVENT_BITS = 1
+  parameter int                    BANK         = 0,
+  parameter int                    EVENT_BITS   = 1,
+  parameter logic [EVENT_BITS-1:0] EVENT_VALIDS = '1    // the valid bits among the event bits
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -60,16 +61,44 @@ module line_bank #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_out_valid  <= 1'b0;
+      write_out_valid <= 1'b0;
+    end else begin
+      write_out_valid <= write_in_valid;
+    end
+  end
+
+  // The event fields are read only behind their valid bits, so the stage loads only when an
+  // event comes in or one must be cleared. The gate also opens during reset, so that a reset
+  // held from the first instant still reaches the stage in a simulator that sees no falling
+  // edge on it.
+  logic event_clk;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      ((|(write_in_events & EVENT_VALIDS)) | (|(write_out_events & EVENT_VALIDS)) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_out_events <= '0;
     end else begin
-      write_out_valid  <= write_in_valid;
       write_out_events <= write_in_events;
     end
   end
 
   // REQUEST BUS STAGE
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_in_valid | release_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     request_out_bank    <= request_in_bank;
     request_out_address <= request_in_address;
     release_out_bank    <= release_in_bank;

@@ -130,6 +130,7 @@ module usb3_video
   // Index b of each bus is the input of column b. The write and read buses run east from
   // index 0 and the request bus runs west from index NUM_BANKS.
   localparam int EVENT_BITS = 35;
+  localparam logic [EVENT_BITS-1:0] EVENT_VALIDS = {1'b1, 7'd0, 1'b1, 17'd0, 1'b1, 4'd0, 1'b1, 3'd0};  // start, done, drop, close
 
   logic [NUM_BANKS:0]                 write_valid_bus;
   logic [NUM_BANKS:0][1:0]            write_bank_bus;
@@ -192,8 +193,9 @@ module usb3_video
   );
 
   line_bank #(
-    .BANK       (0),
-    .EVENT_BITS (EVENT_BITS)
+    .BANK         (0),
+    .EVENT_BITS   (EVENT_BITS),
+    .EVENT_VALIDS (EVENT_VALIDS)
   ) u_bank0 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
@@ -228,8 +230,9 @@ module usb3_video
   );
 
   line_bank #(
-    .BANK       (1),
-    .EVENT_BITS (EVENT_BITS)
+    .BANK         (1),
+    .EVENT_BITS   (EVENT_BITS),
+    .EVENT_VALIDS (EVENT_VALIDS)
   ) u_bank1 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
@@ -264,8 +267,9 @@ module usb3_video
   );
 
   line_bank #(
-    .BANK       (2),
-    .EVENT_BITS (EVENT_BITS)
+    .BANK         (2),
+    .EVENT_BITS   (EVENT_BITS),
+    .EVENT_VALIDS (EVENT_VALIDS)
   ) u_bank2 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
@@ -300,8 +304,9 @@ module usb3_video
   );
 
   line_bank #(
-    .BANK       (3),
-    .EVENT_BITS (EVENT_BITS)
+    .BANK         (3),
+    .EVENT_BITS   (EVENT_BITS),
+    .EVENT_VALIDS (EVENT_VALIDS)
   ) u_bank3 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
