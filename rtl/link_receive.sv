@@ -2,6 +2,7 @@
 module link_receive (
   input  logic        clk_link,
   input  logic        rst_link_n,
+  input  logic        scan_en,
 
   // LINK
   input  logic        lrx_valid,
@@ -75,7 +76,18 @@ module link_receive (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  // An empty buffer reloads entry 0 only behind a word that may stay in it, because an
+  // entry that is not counted is never read.
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk_link),
+    .enable      (port_valid | (skid_count != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     case (skid_count)
       2'd0: begin
         skid[0] <= port_word;

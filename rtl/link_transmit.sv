@@ -4,6 +4,7 @@ module link_transmit (
   input  logic         rst_link_n,
   input  logic         core_rst_n,     // core reset, watched through a synchronizer
   input  logic         scan_mode,
+  input  logic         scan_en,
 
   // HEADER QUEUE
   input  logic         hq_rd_valid,
@@ -173,10 +174,19 @@ module link_transmit (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk_link),
+    .enable      (flush | (~port_free & push)),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (flush) begin
       skid <= CLOSING;
-    end else if (!port_free && push) begin
+    end else begin
       skid <= push_beat;
     end
   end

@@ -264,10 +264,17 @@ module register_crossing
   end
 
   // Read data stays stable while the acknowledgment is high
-  always_ff @(posedge clk_core) begin
-    if (access) begin
-      read_data <= read_value;
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -377,6 +377,7 @@ module usb3_video
   link_receive u_link_receive (
     .clk_link    (clk_link),
     .rst_link_n  (link_rst_n),
+    .scan_en     (scan_en),
     .lrx_valid   (lrx_valid),
     .lrx_ready   (lrx_ready),
     .lrx_data    (lrx_data),
@@ -642,6 +643,7 @@ module usb3_video
     .rst_link_n  (link_rst_n),
     .core_rst_n  (core_rst_n),
     .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .hq_rd_valid (hq_rd_valid),
     .hq_rd_ready (hq_rd_ready),
     .hq_rd_data  (hq_rd_data),
