@@ -90,6 +90,7 @@ module usb3_video
   logic [MAX_STREAMS-1:0][12:0] cfg_payload_bytes;
   logic [MAX_STREAMS-1:0][11:0] cfg_frame_lines;
   logic [MAX_STREAMS-1:0]       cfg_clear_halt;
+  logic                         cfg_changed;
   logic [MAX_STREAMS-1:0][2:0]  stat_banks_held;
   logic [MAX_STREAMS-1:0]       stat_halted;
   logic [MAX_STREAMS-1:0][4:0]  stat_next_sequence;
@@ -129,6 +130,7 @@ module usb3_video
   // Index b of each bus is the input of column b. The write and read buses run east from
   // index 0 and the request bus runs west from index NUM_BANKS.
   localparam int EVENT_BITS = 35;
+  localparam logic [EVENT_BITS-1:0] EVENT_VALIDS = {1'b1, 7'd0, 1'b1, 17'd0, 1'b1, 4'd0, 1'b1, 3'd0};  // start, done, drop, close
 
   logic [NUM_BANKS:0]                 write_valid_bus;
   logic [NUM_BANKS:0][1:0]            write_bank_bus;
@@ -161,6 +163,7 @@ module usb3_video
     .cfg_payload_bytes  (cfg_payload_bytes),
     .cfg_frame_lines    (cfg_frame_lines),
     .cfg_stall_limit    (cfg_stall_limit),
+    .cfg_changed        (cfg_changed),
     .bank_release_valid (release_valid_bus[0]),
     .bank_release_bank  (release_bank_bus[0]),
     .bank_read_busy     (bank_read_busy),
@@ -190,8 +193,9 @@ module usb3_video
   );
 
   line_bank #(
-    .BANK       (0),
-    .EVENT_BITS (EVENT_BITS)
+    .BANK         (0),
+    .EVENT_BITS   (EVENT_BITS),
+    .EVENT_VALIDS (EVENT_VALIDS)
   ) u_bank0 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
@@ -226,8 +230,9 @@ module usb3_video
   );
 
   line_bank #(
-    .BANK       (1),
-    .EVENT_BITS (EVENT_BITS)
+    .BANK         (1),
+    .EVENT_BITS   (EVENT_BITS),
+    .EVENT_VALIDS (EVENT_VALIDS)
   ) u_bank1 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
@@ -262,8 +267,9 @@ module usb3_video
   );
 
   line_bank #(
-    .BANK       (2),
-    .EVENT_BITS (EVENT_BITS)
+    .BANK         (2),
+    .EVENT_BITS   (EVENT_BITS),
+    .EVENT_VALIDS (EVENT_VALIDS)
   ) u_bank2 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
@@ -298,8 +304,9 @@ module usb3_video
   );
 
   line_bank #(
-    .BANK       (3),
-    .EVENT_BITS (EVENT_BITS)
+    .BANK         (3),
+    .EVENT_BITS   (EVENT_BITS),
+    .EVENT_VALIDS (EVENT_VALIDS)
   ) u_bank3 (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
@@ -370,6 +377,7 @@ module usb3_video
   link_receive u_link_receive (
     .clk_link    (clk_link),
     .rst_link_n  (link_rst_n),
+    .scan_en     (scan_en),
     .lrx_valid   (lrx_valid),
     .lrx_ready   (lrx_ready),
     .lrx_data    (lrx_data),
@@ -635,6 +643,7 @@ module usb3_video
     .rst_link_n  (link_rst_n),
     .core_rst_n  (core_rst_n),
     .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
     .hq_rd_valid (hq_rd_valid),
     .hq_rd_ready (hq_rd_ready),
     .hq_rd_data  (hq_rd_data),
@@ -728,6 +737,7 @@ module usb3_video
     .cfg_payload_bytes       (cfg_payload_bytes),
     .cfg_frame_lines         (cfg_frame_lines),
     .cfg_clear_halt          (cfg_clear_halt),
+    .cfg_changed             (cfg_changed),
     .stat_banks_held         (stat_banks_held),
     .stat_halted             (stat_halted),
     .stat_next_sequence      (stat_next_sequence),
