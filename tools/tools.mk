@@ -30,6 +30,7 @@ LAYOUT_SCRIPT_spares    := spare_cells
 LAYOUT_SCRIPT_stitch    := scan_stitch
 LAYOUT_SCRIPT_place     := detail_place
 LAYOUT_SCRIPT_cts       := clock_tree
+LAYOUT_SCRIPT_diodes    := pin_diodes
 LAYOUT_SCRIPT_grt       := global_route
 LAYOUT_SCRIPT_route     := detail_route
 LAYOUT_SCRIPT_final     := final
@@ -63,5 +64,6 @@ endef
 
 # TOP-LEVEL TRIAL
 # laypnr runs flow/top_trial.tcl on an abstract: $(call top_trial,LEF,FOLDER) is one shell
-# command, whose status is the trial's.
-top_trial = TRIAL_LEF=$(1) STAGE_DIR=$(2) laypnr -exit flow/top_trial.tcl > $(2)/top_trial.log 2>&1
+# command, whose status is the trial's. laypnr's detailed router cures antennas at the end of
+# the route unless told not to, and the trial must judge the abstract's own diodes.
+top_trial = TRIAL_ROUTE_OPTIONS=-skip_antennas TRIAL_LEF=$(1) STAGE_DIR=$(2) laypnr -exit flow/top_trial.tcl > $(2)/top_trial.log 2>&1
