@@ -46,13 +46,14 @@ STITCH_DB     := $(BUILD)/stitch/$(DESIGN_TOP).odb
 PLACE_DB      := $(BUILD)/place/$(DESIGN_TOP).odb
 PLACE_DEF     := $(BUILD)/place/$(DESIGN_TOP).def
 CTS_DB        := $(BUILD)/cts/$(DESIGN_TOP).odb
+DIODES_DB     := $(BUILD)/diodes/$(DESIGN_TOP).odb
 GRT_DB        := $(BUILD)/grt/$(DESIGN_TOP).odb
 ROUTE_DB      := $(BUILD)/route/$(DESIGN_TOP).odb
 FINAL_DB      := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: pin-tables views synth floorplan scan grid gpl spares place cts grt route final handoff handoff-commit feed-points picture check-place \
+.PHONY: pin-tables views synth floorplan scan grid gpl spares place cts diodes grt route final handoff handoff-commit feed-points picture check-place \
         check-floorplan-fails check-spares check-spares-fails spare-table clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
@@ -71,6 +72,7 @@ gpl: $(STITCH_DB)
 spares: $(SPARES_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
+diodes: $(DIODES_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_DB) $(FINAL_GDS)
@@ -116,8 +118,11 @@ $(PLACE_DB): flow/detail_place.tcl flow/load.tcl $(STITCH_DB)
 $(CTS_DB): flow/clock_tree.tcl flow/clock_gates.tcl flow/clock_trunk.tcl flow/load.tcl $(PLACE_DB)
 	$(call layout_stage,cts,$(PLACE_DB))
 
-$(GRT_DB): flow/global_route.tcl flow/load.tcl $(CTS_DB)
-	$(call layout_stage,grt,$(CTS_DB))
+$(DIODES_DB): flow/pin_diodes.tcl flow/place_pin_diodes.tcl flow/load.tcl $(CTS_DB)
+	$(call layout_stage,diodes,$(CTS_DB))
+
+$(GRT_DB): flow/global_route.tcl flow/load.tcl $(DIODES_DB)
+	$(call layout_stage,grt,$(DIODES_DB))
 
 $(ROUTE_DB): flow/detail_route.tcl flow/load.tcl $(GRT_DB)
 	$(call layout_stage,route,$(GRT_DB))
@@ -266,7 +271,7 @@ spare-table: $(FINAL_DB)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/gpl $(BUILD)/spares $(BUILD)/stitch $(BUILD)/place \
-	    $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/place.png
+	    $(BUILD)/cts $(BUILD)/diodes $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/place.png
 
 # 100 MHZ SPEED GRADE
 # The grade is built from the same sources in its own folder, with the core period of its

@@ -46,7 +46,7 @@ include tools/eco.mk
 $(ECO_BUDGETS): flow/eco_budgets.tcl flow/eco_load.tcl flow/load.tcl $(ECO_SDC) $(ECO_BASE).odb
 	$(call eco_stage,budgets,eco_budgets,$(ECO_BASE).odb)
 
-$(ECO_PLACE_DB): flow/eco_place.tcl flow/eco_load.tcl flow/load.tcl $(ECO_SDC) $(ECO_PIN_TABLE) $(ECO_BASE).odb $(ECO_BUDGETS)
+$(ECO_PLACE_DB): flow/eco_place.tcl flow/place_pin_diodes.tcl flow/eco_load.tcl flow/load.tcl $(ECO_SDC) $(ECO_PIN_TABLE) $(ECO_BASE).odb $(ECO_BUDGETS)
 	$(call eco_stage,place,eco_place,$(ECO_BASE).odb)
 
 $(ECO_ROUTE_DB): flow/eco_route.tcl flow/eco_load.tcl flow/load.tcl $(ECO_PLACE_DB)

@@ -31,6 +31,7 @@ if {[lindex $rows 0] ne "pin,edge,order,offset_um,layer"} {
 }
 
 set moved_nets {}
+set moved_inputs {}
 foreach row [lrange $rows 1 end] {
     lassign [split $row ,] pin edge order offset layer
     if {![string match $::env(ECO_PINS) $pin]} continue
@@ -47,6 +48,7 @@ foreach row [lrange $rows 1 end] {
     }
     place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
     lappend moved_nets [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} { lappend moved_inputs $pin }
 }
 
 # place_pin must leave each moved port with its new shape alone.
@@ -60,6 +62,12 @@ foreach net $moved_nets {
     }
 }
 puts "ECO [llength $moved_nets] pins moved from $::env(ECO_PIN_TABLE)"
+
+# PIN DIODES
+# Each moved input takes its diode along to the free site nearest its new place. The diodes
+# are fixed, so the legalization below leaves them where they land.
+source flow/place_pin_diodes.tcl
+puts "ECO [llength [place_pin_diodes $moved_inputs]] pin diodes moved beside their pins"
 
 foreach net $moved_nets {
     if {[$net getWire] ne "NULL"} {
