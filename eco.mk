@@ -64,12 +64,12 @@ $(ECO_FINAL_GDS): flow/stream_gds.py $(ECO_FINAL_DB)
 
 # CHECKS
 # Equivalence with the base's netlist, the scan shift through all eight chains, the four-state
-# reset check, the pin sides and the base's spare cells, which the ECO leaves unused. The scan
-# and reset scripts write under the build folder beside their own folder, so they are started
-# through links in the ECO's check folder to keep the base's results. Each check runs even
-# when one before it fails. The equivalence proof runs in a make of its own, told that both
-# layouts are up to date, so that it never rebuilds the base. Its old result is removed first,
-# since that make would not judge it stale.
+# reset check, the pin sides, the base's spare cells, which the ECO leaves unused, and a diode
+# beside every input pin. The scan and reset scripts write under the build folder beside their
+# own folder, so they are started through links in the ECO's check folder to keep the base's
+# results. Each check runs even when one before it fails. The equivalence proof runs in a make
+# of its own, told that both layouts are up to date, so that it never rebuilds the base. Its
+# old result is removed first, since that make would not judge it stale.
 ECO_CHECKS := $(ECO)/checks
 
 .PHONY: eco-equiv
@@ -84,6 +84,7 @@ eco-checks: $(ECO_FINAL_DB) $(ECO)/handoff/$(ECO_DESIGN).func.sdc $(HANDOFF)/$(D
 	$(ECO_CHECKS)/scripts/reset_check.sh $(ECO_NETLIST) > $(ECO_CHECKS)/reset_check.log 2>&1 || failed="$$failed reset_check"; \
 	tclsh scripts/check_eco_pins.tcl $(ECO_FINAL_DEF) $(ECO_BASE).def $(ECO_PIN_TABLE) > $(ECO_CHECKS)/pins.log 2>&1 || failed="$$failed pins"; \
 	CHECK_DEF=$(ECO_FINAL_DEF) SPARE_LIST=$(ECO_SPARE_LIST) $(SPARE_CHECK) > $(ECO_CHECKS)/spares.log 2>&1 || failed="$$failed spares"; \
+	CHECK_DEF=$(ECO_FINAL_DEF) $(PIN_DIODE_CHECK) > $(ECO_CHECKS)/pin_diodes.log 2>&1 || failed="$$failed pin_diodes"; \
 	$(MAKE) --no-print-directory eco-pins-fails > $(ECO_CHECKS)/pins_fails.log 2>&1 || failed="$$failed pins_fails"; \
 	tclsh scripts/check_port_budgets.tcl $(ECO_HANDOFF)/$(ECO_DESIGN).func.sdc eco > $(ECO_CHECKS)/port_budgets.log 2>&1 || failed="$$failed port_budgets"; \
 	$(MAKE) --no-print-directory eco-budgets-fails > $(ECO_CHECKS)/port_budgets_fails.log 2>&1 || failed="$$failed port_budgets_fails"; \

@@ -21,7 +21,7 @@ ci: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 	$(MAKE) gpl
 	$(MAKE) check-place check-floorplan-fails check-spares check-spares-fails eco-pins-fails current-density-fails
-	$(MAKE) top-trial top-trial-fails
+	$(MAKE) top-trials top-trial-fails pin-diodes-fails
 	$(MAKE) equiv
 	$(MAKE) ci-early
 	$(MAKE) ci-grade
@@ -62,6 +62,7 @@ own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
 	tclsh scripts/check_port_budgets.tcl $(HANDOFF)/$(VIEW_NAME).func.sdc base $(DESIGN_FILE) > $(OWN_CHECKS)/port_budgets.log 2>&1 || failed="$$failed port_budgets"; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl > $(OWN_CHECKS)/floorplan.log 2>&1 || failed="$$failed floorplan"; \
 	CHECK_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(OWN_CHECKS)/spares.log 2>&1 || failed="$$failed spares"; \
+	CHECK_DEF=$(FINAL_DEF) $(PIN_DIODE_CHECK) > $(OWN_CHECKS)/pin_diodes.log 2>&1 || failed="$$failed pin_diodes"; \
 	grep -h -E "^(FIGURE|PASS|FAIL)" $(OWN_CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 

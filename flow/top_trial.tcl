@@ -39,8 +39,12 @@ set block [ord::get_db_block]
 
 # FLOORPLAN
 # The block sits 78.2 um in from every die edge. That is the least common multiple of the
-# track pitches of li1 to met5, so the block's pins stay on the top's tracks.
-set margin 78.2
+# track pitches of li1 to met5, so the block's pins stay on the top's tracks. TRIAL_MARGIN
+# may set a whole multiple of it, which lengthens every signal route by the same amount.
+set margin [expr {[info exists ::env(TRIAL_MARGIN)] ? $::env(TRIAL_MARGIN) : 78.2}]
+if {abs($margin / 78.2 - round($margin / 78.2)) > 1e-6 || $margin < 78.2} {
+    error "TRIAL: a margin of $margin um is no whole multiple of 78.2 um"
+}
 set block_width [$block dbuToMicrons [$master getWidth]]
 set block_height [$block dbuToMicrons [$master getHeight]]
 set die_width [expr {$block_width + 2 * $margin}]
@@ -160,10 +164,12 @@ set_routing_layers -signal met1-met4
 set start [clock milliseconds]
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
-# The top has no rows for diodes, so antennas are repaired with bridges to a higher layer alone.
-repair_antennas -jumper_only
+# No antenna repair. Every input pin has a diode inside the block, and the trial must show
+# that the top's wires to them pass as routed. TRIAL_ROUTE_OPTIONS can turn off a router's
+# own cure of antennas.
+set route_options [expr {[info exists ::env(TRIAL_ROUTE_OPTIONS)] ? $::env(TRIAL_ROUTE_OPTIONS) : ""}]
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-    -output_drc $stage_dir/route_drc.rpt -verbose 1
+    -output_drc $stage_dir/route_drc.rpt -verbose 1 {*}$route_options
 set route_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 write_def $stage_dir/usb3_video_top.def
 write_db $stage_dir/usb3_video_top.odb
@@ -268,6 +274,29 @@ close $channel
 verdict [expr {$violations == 0}] drc "$violations router violations after detailed routing"
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 verdict [expr {$antennas == 0}] antennas "$antennas nets over the antenna ratio"
+
+# Pin diodes
+# Each input pin must carry a diffusion area that it reaches no higher than the lowest layer
+# on which it reaches a gate, so that the diode is joined before any gate is.
+set bare {}
+set inputs 0
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+    incr inputs
+    set gate_level 99
+    if {[$mterm hasDefaultAntennaModel]} {
+        foreach area [[$mterm getDefaultAntennaModel] getGateArea] {
+            set gate_level [expr {min($gate_level, [[lindex $area 1] getRoutingLevel])}]
+        }
+    }
+    set protected 0
+    foreach area [$mterm getDiffArea] {
+        if {[lindex $area 0] > 0 && [[lindex $area 1] getRoutingLevel] <= $gate_level} { set protected 1 }
+    }
+    if {!$protected} { lappend bare [$mterm getName] }
+}
+verdict [expr {[llength $bare] == 0}] pin_diodes \
+    "[expr {$inputs - [llength $bare]}] of $inputs input pins carry a diode joined no higher than their gates[expr {[llength $bare] ? ", not: [lrange $bare 0 9]" : ""}]"
 
 # Signal nets
 # A net is connected when its wiring and both of its terminals make one group of touching
