@@ -106,12 +106,15 @@ reason = "NONSEQ and SEQ differ only in ahb_htrans[0]; no register has a field a
 # and their order, and the met4 and met5 straps with all other wiring on those layers. met1
 # carries the rails, but also the pin wiring of each resized cell, which changes with it, so
 # it is left out. The grid check holds the rails.
+# The 77 diodes of the pixel inputs (pin_diode_pix_*) move with their pins. This check does
+# not see diode cells, and an except entry that matches no change fails it, so they are named
+# here and in the reason. The flow's own count of changed cells includes them.
 [frozen]
 start = "$base.def"
 keep = ["ports", "clock_tree", "logic", "placement", "outline", "pins", "pin_order"]
 layers = ["met4", "met5"]
 except = ["pix_*"]
-reason = "the late change moves the pixel pins to the west fifth of the north edge"
+reason = "the late change moves the pixel pins to the west fifth of the north edge, and the diode of each pixel input (pin_diode_pix_*) to the free site nearest its new pin"
 
 # CHANGED CELLS
 [[goal]]
