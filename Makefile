@@ -239,8 +239,9 @@ check-floorplan-fails:
 	@! CHECK_DEF=tests/cases/pixel_pin_on_north_edge.def CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/pixel_pin_on_north_edge.log 2>&1
 	@grep -E "^FAIL pins: .*pix_tdata\[0\] on the north edge" $(BUILD)/tests/pixel_pin_on_north_edge.log
 
-# Spare cells of a layout against the list that the spare stage wrote: kinds, ties, chains and
-# the distance from logic to the nearest cluster.
+# Spare cells of a layout against the list that the spare stage wrote: kinds, ties, chains, the
+# distance from logic to the nearest cluster and from the register block's fabric registers to
+# the nearest fabric spare flop.
 SPARE_LIST  := $(BUILD)/spares/spares.tsv
 SPARE_CHECK := $(OPENROAD) scripts/check_spares.tcl
 
@@ -248,7 +249,8 @@ check-spares: $(STITCH_DB)
 	@CHECK_DEF=$(STITCH_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(BUILD)/stitch/check_spares.log 2>&1; \
 	    status=$$?; grep -E "^(FIGURE|PASS|FAIL)" $(BUILD)/stitch/check_spares.log; exit $$status
 
-# A spare gate with a floating input, and the stitched layout held to 150 um, must both fail.
+# A spare gate with a floating input, the stitched layout held to 150 um and a fabric register
+# 150 um from the only fabric spare flop must all fail.
 check-spares-fails: $(STITCH_DB)
 	@mkdir -p $(BUILD)/tests
 	@! CHECK_DEF=tests/cases/spare_floating_input.def SPARE_LIST=tests/cases/spare_floating_input.tsv \
@@ -256,7 +258,10 @@ check-spares-fails: $(STITCH_DB)
 	@grep -q -E "^FAIL spare_ties: .*spare_c00_nand2_1_0/B floats" $(BUILD)/tests/spare_floating_input.log
 	@! MAX_DISTANCE=150 CHECK_DEF=$(STITCH_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(BUILD)/tests/spare_distance_limit.log 2>&1
 	@grep -q -E "^FAIL spare_distance: .* over 150 um" $(BUILD)/tests/spare_distance_limit.log
-	@echo "PASS check_spares_fails: a floating spare input and the stitched layout at 150 um are rejected"
+	@! CHECK_DEF=tests/cases/spare_fabric_flop_far.def SPARE_LIST=tests/cases/spare_fabric_flop_far.tsv \
+	    $(SPARE_CHECK) > $(BUILD)/tests/spare_fabric_flop_far.log 2>&1
+	@grep -q -E "^FAIL spare_fabric: .*u_ahb_registers\.irq_status.* 150\.0 um from a fabric spare flop" $(BUILD)/tests/spare_fabric_flop_far.log
+	@echo "PASS check_spares_fails: a floating spare input, the stitched layout at 150 um and a fabric register 150 um from its spare flop are rejected"
 
 # The spare-cell table of the final layout for the integration notes.
 spare-table: $(FINAL_DB)

@@ -353,4 +353,60 @@ if {![llength $centres]} {
 }
 verdict spare_distance $problems [format "every cell within %.1f um of a cluster (%s), limit %.0f um" $worst_um $worst_cell $max_distance]
 
+# FABRIC SPARES AT THE REGISTER BLOCK
+# Every fabric register of the register block and of the register crossing has an unused
+# fabric spare flop within 100 um, centre to centre, so that a fix in the fabric domain finds
+# its register beside the logic that it joins.
+set fabric_limit 100.0
+set fabric_spares {}
+dict for {inst entry} $spares {
+    if {[lindex $entry 1] eq "clk_fabric" && [is_flop $inst] && ![dict exists $used [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend fabric_spares [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+}
+set region [$block findRegion ahb_registers]
+set region_box [expr {$region eq "NULL" ? "" : [lindex [$region getBoundaries] 0]}]
+set problems {}
+set fabric_registers 0
+set inside 0
+set worst 0.0
+set worst_register ""
+foreach inst [$block getInsts] {
+    if {![regexp {^u_(ahb_registers|register_crossing)\.} [$inst getName]] || ![is_flop $inst]} continue
+    if {[clock_of $inst] ni {clk_fabric {gated clk_fabric}}} continue
+    incr fabric_registers
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {$region_box ne "" && $x >= [$region_box xMin] && $x <= [$region_box xMax]
+        && $y >= [$region_box yMin] && $y <= [$region_box yMax]} {
+        incr inside
+    }
+    set nearest ""
+    foreach {sx sy} $fabric_spares {
+        set distance [expr {hypot($x - $sx, $y - $sy) / $dbu}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$nearest eq ""} continue
+    if {$nearest > $fabric_limit} { lappend problems [format "%s %.1f um from a fabric spare flop" [$inst getName] $nearest] }
+    if {$nearest > $worst} {
+        set worst $nearest
+        set worst_register [$inst getName]
+    }
+}
+if {$region_box ne ""} {
+    puts "SPARE fabric registers of the register block inside the ahb_registers region: $inside of $fabric_registers"
+} else {
+    puts "SPARE the layout has no ahb_registers region"
+}
+puts [format "FIGURE fabric_spare_distance_um %.1f" $worst]
+if {!$fabric_registers} {
+    set problems [list "no fabric register of the register block"]
+} elseif {![llength $fabric_spares]} {
+    set problems [list "no unused fabric spare flop"]
+}
+verdict spare_fabric $problems [format "%d fabric registers of the register block, each within %.1f um of one of %d fabric spare flops (%s), limit %.0f um" \
+    $fabric_registers $worst [expr {[llength $fabric_spares] / 2}] $worst_register $fabric_limit]
+
 exit [expr {$failures ? 1 : 0}]
