@@ -84,9 +84,24 @@ foreach inst [$block getInsts] {
     set used($i,$j) [expr {$used($i,$j) + double([$master getWidth]) * [$master getHeight]}]
     if {[$inst getSourceType] in {TIMING DIST}} continue
 
-    # Global placement leaves a few cells over the macros, and legalization moves them out to
-    # the nearest rows, which the bins around the macros already cover.
-    if {$blocked($i,$j) > 0.5 * $bin * $bin} continue
+    # Global placement leaves a few cells over the macros, and legalization moves them to the
+    # nearest free rows, which can lie in the gap beside a column: in the grade an or3_4 over
+    # bank 2 went 65 um east into the gap west of bank 3, 366 um from any cluster. Such a cell
+    # counts at the nearest point 5 um outside its macro, on a side away from the core's edge.
+    foreach macro $macros {
+        set macro_box [$macro getBBox]
+        lassign [list [$macro_box xMin] [$macro_box yMin] [$macro_box xMax] [$macro_box yMax]] mx0 my0 mx1 my1
+        if {$x <= $mx0 || $x >= $mx1 || $y <= $my0 || $y >= $my1} continue
+        set step [expr {5 * $dbu}]
+        set exits {}
+        if {$mx0 > [$core xMin]} { lappend exits [list [expr {$x - $mx0}] [expr {$mx0 - $step}] $y] }
+        if {$mx1 < [$core xMax]} { lappend exits [list [expr {$mx1 - $x}] [expr {$mx1 + $step}] $y] }
+        if {$my0 > [$core yMin]} { lappend exits [list [expr {$y - $my0}] $x [expr {$my0 - $step}]] }
+        if {$my1 < [$core yMax]} { lappend exits [list [expr {$my1 - $y}] $x [expr {$my1 + $step}]] }
+        lassign [lindex [lsort -integer -index 0 $exits] 0] -> x y
+        lassign [bin_of $x $y] i j
+        break
+    }
     dict set logic_bins "$i,$j" 1
     lappend points $x $y
     if {[regexp $control_pattern [$inst getName]]} {
