@@ -41,6 +41,72 @@ foreach inst $pixel_cells {
 }
 puts "PIXEL [llength $pixel_cells] cells in the north-west corner"
 
+
+# AHB-LITE REGISTER REGION
+# The fabric-domain registers of the register block and of the register crossing, with the
+# port buffers of the fabric pins, are held in a region on the south edge beside those pins.
+# Left free, the core-side fan-out pulled them up to 1.7 mm west. The spare stage puts the
+# fabric spare flops into the same region, within 100 um of every register there.
+set fabric_ports [get_ports {ahb_* irq clk_fabric rst_fabric_n}]
+set pins_west [$core xMax]
+set pins_east [$core xMin]
+foreach port $fabric_ports {
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    set pins_west [expr {min($pins_west, [$box xMin])}]
+    set pins_east [expr {max($pins_east, [$box xMax])}]
+}
+
+set fabric_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_(ahb_registers|register_crossing)\.} [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[clock_source [$clock_pin getNet]] eq "clk_fabric"} { lappend fabric_cells $inst }
+}
+set fabric_registers [llength $fabric_cells]
+foreach port $fabric_ports {
+    set net [$block findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[regexp {__buf_} [[[$iterm getInst] getMaster] getName]]} {
+            lappend fabric_cells [$iterm getInst]
+        }
+    }
+}
+
+# The region spans the pins with 10 um to spare at each end and is as tall as the cells need
+# at 40% of its area. The rest is room for the spare clusters and for the logic between the
+# registers, which the placer may also put inside.
+set fabric_area 0.0
+foreach inst $fabric_cells {
+    set master [$inst getMaster]
+    set fabric_area [expr {$fabric_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fabric_x0 [expr {max([$core xMin], $pins_west - 10 * $dbu)}]
+set fabric_x1 [expr {min([$core xMax], $pins_east + 10 * $dbu)}]
+set fabric_rows [expr {int(ceil($fabric_area / 0.40 / ($fabric_x1 - $fabric_x0) / $row_height))}]
+set fabric_y0 [$core yMin]
+set fabric_y1 [expr {$fabric_y0 + $fabric_rows * $row_height}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $fabric_x0 && [$box xMin] < $fabric_x1 && [$box yMax] > $fabric_y0 && [$box yMin] < $fabric_y1} {
+        error "global_place: the AHB-Lite register region overlaps [$inst getName]"
+    }
+}
+
+set region [odb::dbRegion_create $block ahb_registers]
+odb::dbBox_create $region $fabric_x0 $fabric_y0 $fabric_x1 $fabric_y1
+set group [odb::dbGroup_create $region ahb_registers]
+foreach inst $fabric_cells {
+    $group addInst $inst
+}
+puts [format "REGION ahb_registers (%.1f, %.1f) to (%.1f, %.1f) um: %d fabric registers and %d port buffers, %.0f um2" \
+    [expr {$fabric_x0 / double($dbu)}] [expr {$fabric_y0 / double($dbu)}] [expr {$fabric_x1 / double($dbu)}] \
+    [expr {$fabric_y1 / double($dbu)}] $fabric_registers [expr {[llength $fabric_cells] - $fabric_registers}] \
+    [expr {$fabric_area / double($dbu) / $dbu}]]
+
 # PLACEMENT
 # Cells take a small share of the free core. At a target density of 0.55 the channel between
 # bank columns 1 and 2 came out over its routing capacity. At 0.45 the link registers spread

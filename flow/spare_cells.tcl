@@ -251,7 +251,28 @@ proc cover {targets radius sites strict} {
     return $sites
 }
 
-set sites [cover $logic_bins $max_distance {} 1]
+# AHB-LITE REGISTER REGION
+# Global placement fenced the register block's fabric registers on the south edge. Clusters are
+# spaced evenly along that region, as many as keep every point of it within 75 um of a cluster
+# site, and they are given to the cover before any other site. The 25 um under the 100 um rule
+# allow for a site on the bin grid and a flop at the edge of its cluster's block.
+set fabric_group [$block findGroup ahb_registers]
+if {$fabric_group eq "NULL"} { error "spare_cells: the layout has no ahb_registers region" }
+set fabric_box [lindex [[$fabric_group getRegion] getBoundaries] 0]
+set region_width  [expr {([$fabric_box xMax] - [$fabric_box xMin]) / double($dbu)}]
+set region_height [expr {([$fabric_box yMax] - [$fabric_box yMin]) / double($dbu)}]
+set region_reach  [expr {sqrt(75.0 ** 2 - ($region_height / 2) ** 2)}]
+set region_count  [expr {int(ceil($region_width / (2 * $region_reach)))}]
+set region_sites {}
+for {set n 0} {$n < $region_count} {incr n} {
+    set x [expr {[$fabric_box xMin] + round(($n + 0.5) * ([$fabric_box xMax] - [$fabric_box xMin]) / $region_count)}]
+    set y [expr {([$fabric_box yMin] + [$fabric_box yMax]) / 2}]
+    set key [join [bin_of $x $y] ,]
+    dict set candidates $key [expr {$used($key) / (double($bin) * $bin)}]
+    lappend region_sites $key
+}
+
+set sites [cover $logic_bins $max_distance $region_sites 1]
 set logic_sites [llength $sites]
 set sites [cover $control_bins 175.0 $sites 0]
 set sites [lsort -command {apply {{a b} {
@@ -259,6 +280,7 @@ set sites [lsort -command {apply {{a b} {
     lassign [centre $b] bx by
     expr {$ax == $bx ? ($ay > $by) - ($ay < $by) : ($ax > $bx) - ($ax < $bx)}
 }}} $sites]
+set region_indices [lmap key $region_sites { lsearch -exact $sites $key }]
 set cluster_count [llength $sites]
 puts "SPARE $cluster_count clusters, [expr {$cluster_count - $logic_sites}] more for the control state"
 
@@ -285,8 +307,9 @@ puts "SPARE $synthesized synthesized cells: $spare_total spares, $flop_total of 
 
 # FLOPS BY DOMAIN
 # Each domain gets spare flops in proportion to its own, at least four, and they go to the
-# clusters nearest that domain's flops. The type is the scan flop with reset that holds most
-# of the control state.
+# clusters nearest that domain's flops. For clk_fabric only the clusters of the register region
+# count, so that every fabric spare flop stands there. The type is the scan flop with reset that
+# holds most of the control state.
 set flop_types {}
 set domain_flops {}
 foreach inst [$block getInsts] {
@@ -328,18 +351,19 @@ proc region_index {x} {
     return $index
 }
 
-proc nearest_site {x y} {
+proc nearest_site {x y {allowed {}}} {
     set region [region_index $x]
     set best ""
-    set index 0
+    set index -1
     foreach site $::sites {
+        incr index
+        if {[llength $allowed] && $index ni $allowed} continue
         lassign [centre $site] cx cy
         set distance [expr {hypot($x - $cx, $y - $cy)}]
         set own [expr {[region_index $cx] == $region}]
         if {$best eq "" || ($own && !$best_own) || ($own == $best_own && $distance < $best_distance)} {
             lassign [list $index $distance $own] best best_distance best_own
         }
-        incr index
     }
     return $best
 }
@@ -348,9 +372,10 @@ set cluster_flops {}
 set scan_enable {}
 dict for {clock members} $domain_flops {
     set near [lrepeat $cluster_count 0]
+    set allowed [expr {$clock eq "clk_fabric" ? $region_indices : {}}]
     foreach inst $members {
         lassign [$inst getLocation] x y
-        set site [nearest_site $x $y]
+        set site [nearest_site $x $y $allowed]
         lset near $site [expr {[lindex $near $site] + 1}]
         dict set scan_enable $site $clock [[$inst findITerm SCE] getNet]
     }
@@ -510,6 +535,12 @@ foreach site $sites {
     }
     foreach net $tie_nets { $net setDoNotTouch 1 }
 
+    # A cluster of the register region joins its group, so that legalization keeps it inside.
+    set in_region [expr {$site_index in $region_indices}]
+    if {$in_region} {
+        foreach inst [concat $members $ties] { $fabric_group addInst $inst }
+    }
+
     # Rows of the block, each tie at the head of the gates that it feeds
     set order {}
     set per_tie [expr {int(ceil([llength $members] / double($tie_count)))}]
@@ -541,11 +572,37 @@ foreach site $sites {
 
     set split [lmap clock {clk_core clk_link clk_fabric} {
         expr {[dict exists $cluster_flops $site_index $clock] ? [dict get $cluster_flops $site_index $clock] : 0} }]
-    puts [format "SPARE cluster %s at (%.0f, %.0f) um: %d spares, flops %s (core, link, fabric), %d ties" \
-        $cluster [um $cx] [um $cy] [llength $members] [join $split /] $tie_count]
+    puts [format "SPARE cluster %s at (%.0f, %.0f) um: %d spares, flops %s (core, link, fabric), %d ties%s" \
+        $cluster [um $cx] [um $cy] [llength $members] [join $split /] $tie_count \
+        [expr {$in_region ? ", in the AHB-Lite register region" : ""}]]
     incr site_index
 }
 close $spare_list
+
+# FABRIC REACH
+# Distance from each fabric register of the register block to the nearest fabric spare flop, as
+# placed here before legalization
+set fabric_spares {}
+foreach inst $spare_insts {
+    if {[$inst findITerm CLK] ne "NULL" && [clock_source [[$inst findITerm CLK] getNet]] eq "clk_fabric"} {
+        lappend fabric_spares $inst
+    }
+}
+set fabric_registers 0
+set worst 0.0
+foreach inst [$fabric_group getInsts] {
+    if {![regexp {^u_(ahb_registers|register_crossing)\.} [$inst getName]]} continue
+    if {![string match *__sdf* [[$inst getMaster] getName]]} continue
+    incr fabric_registers
+    lassign [$inst getLocation] x y
+    set nearest [tcl::mathfunc::min {*}[lmap spare $fabric_spares {
+        lassign [$spare getLocation] sx sy
+        expr {hypot($x - $sx, $y - $sy)}
+    }]]
+    set worst [expr {max($worst, $nearest)}]
+}
+puts [format "SPARE %d fabric spare flops for %d fabric registers in the region, the farthest %.1f um from one" \
+    [llength $fabric_spares] $fabric_registers [um $worst]]
 
 # New cells join the supplies by the rules of the power grid stage.
 global_connect

@@ -18,7 +18,16 @@ set column_ends [lsort -real -unique [lmap inst [$block getInsts] {
 }]]
 set gap [expr {[lindex $column_starts 1] - [lindex $column_ends 0]}]
 
-proc region_of {x} {
+# Clusters in the register block's region on the south edge are listed apart from the east.
+set fabric_region [$block findRegion ahb_registers]
+set fabric_box [expr {$fabric_region eq "NULL" ? "" : [lindex [$fabric_region getBoundaries] 0]}]
+
+proc region_of {x y} {
+    set box $::fabric_box
+    if {$box ne "" && $x * $::dbu >= [$box xMin] && $x * $::dbu <= [$box xMax]
+        && $y * $::dbu >= [$box yMin] && $y * $::dbu <= [$box yMax]} {
+        return AHB-Lite
+    }
     if {$x >= [lindex $::column_ends end]} { return east }
     for {set bank [expr {[llength $::column_starts] - 1}]} {$bank >= 0} {incr bank -1} {
         if {$x >= [lindex $::column_starts $bank] - $::gap} { return "bank $bank" }
@@ -69,7 +78,7 @@ foreach cluster [lsort [dict keys $clusters]] {
     }
     set x [expr {$sum_x / [llength $members]}]
     set y [expr {$sum_y / [llength $members]}]
-    set row [list $cluster [format %.0f $x] [format %.0f $y] [region_of $x]]
+    set row [list $cluster [format %.0f $x] [format %.0f $y] [region_of $x $y]]
     foreach kind [concat [string map {buf_2 buf2 buf_4 buf4} $kinds] {{core flops} {link flops} {fabric flops} ties}] {
         lappend row [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
     }
