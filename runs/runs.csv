@@ -54,3 +54,8 @@ r26,usb3_video top trial (whole-outline met5),dadf75d,3,top trial,,,,,,0,86,,,,r
 r27,usb3_video_a1,75381db,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_eco_a1,75381db,3,release,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_100_a1,75381db,3,release,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r27_a1_timed_synthesis.rst
+r33,usb3_video,a2d58b0,3,final,1.373,0.00,3.405,2.417,0.065,,,,,,r33_ahb_region.rst
+r33,usb3_video_100,a2d58b0,3,final,0.637,0.00,3.396,3.294,0.097,,,,,,r33_ahb_region.rst
+r33,usb3_video,cfb09d3,3,signoff partial,0.853,0.00,,,0.071,0,,32382,408967,48.6,r33_ahb_region.rst
+r33,usb3_video_eco,cfb09d3,3,signoff partial,0.853,0.00,,,0.085,0,,32425,409075,48.6,r33_ahb_region.rst
+r33,usb3_video_100,cfb09d3,3,signoff partial,0.359,0.00,,,0.072,0,,33929,416341,48.8,r33_ahb_region.rst
