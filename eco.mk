@@ -22,7 +22,7 @@ ECO_SPARE_LIST := $(dir $(ECO_BASE))../spares/spares.tsv
 
 export ECO_SDC ECO_DESIGN ECO_PIN_TABLE ECO_PINS ECO_CELL_LIMIT ECO_BASE_CELLS
 
-.PHONY: eco eco-sdc eco-budgets eco-place eco-route eco-final eco-checks eco-pins-fails eco-budgets-fails eco-handoff
+.PHONY: eco eco-sdc eco-budgets eco-place eco-route eco-final eco-checks eco-pins-fails eco-budgets-fails eco-handoff eco-early
 
 eco: eco-final eco-checks
 
@@ -105,6 +105,12 @@ eco-pins-fails:
 	@grep -q -E "^FAIL eco_pins: 2 problems, .*pix_tdata\[1\] on met2 at \(1025.53, 1203.84\) um, not on the north edge's west fifth; ltx_valid" \
 	    $(ECO_CHECKS)/pins_off_fifth.txt
 	@echo "PASS eco_pins_fails: a pixel pin off the west fifth and a moved link pin are rejected"
+
+# EARLY CHECK
+# The ECO's constraints are judged on the base's synthesized netlist, because the routed base
+# that the ECO starts from is not built in CI.
+eco-early: $(SYNTH_NETLIST) $(ECO_SDC) $(SRAM_LEF) $(SRAM_LIB)
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --early $(SYNTH_NETLIST) --out $(ECO)/signoff/early
 
 # HAND-OFF VIEWS
 # The same views as the base's, named after the kit's corners, from the ECO's layout and
