@@ -1,10 +1,11 @@
 # SIGN-OFF, MODELS AND CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG := signoff/usb3_video.toml
 GRADE_CONFIG   := signoff/usb3_video_100.toml
+ECO_SIGNOFF_CONFIG := signoff/usb3_video_eco.toml
 FINAL_NETLIST  := $(BUILD)/final/$(DESIGN_TOP).v
 OWN_CHECKS     := $(BUILD)/own_checks
 
-.PHONY: model bench ci ci-early ci-grade signoff own-checks own-checks-fail current-density current-density-fails
+.PHONY: model bench signoff own-checks own-checks-fail current-density current-density-fails
 
 # The replay models run outside CI (about three minutes together).
 model:
@@ -14,31 +15,90 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
-ci-early: $(STITCH_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(STITCH_DEF) --out $(BUILD)/signoff/early
+# CONTINUOUS INTEGRATION
+# The steps run as jobs of one make, CI_LANES at a time, in the order of CI_STEPS as their
+# prerequisites allow. Sign-off's function checks take CI_FUNCTION_CORES for the whole run and
+# every other step at most CI_THREADS, so the lanes together stay within CI_CORES. A step that
+# fails stops only the steps that need it, and make ci then fails.
+CI_CORES          ?= $(shell nproc)
+CI_THREADS        ?= 4
+CI_LANES          := 3
+CI_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) - 2 * $(CI_THREADS) > $(CI_THREADS) ? $(CI_CORES) - 2 * $(CI_THREADS) : $(CI_THREADS) )))
+CI_TIMES          := $(BUILD)/ci/times.txt
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+CI_BENCH_CHECKS   := lock,design,bench
+CI_STEPS          := function grade-bench layout checks equiv early eco-early top-trial grade-layout grade-spares grade-early
 
-ci: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
-	$(MAKE) gpl
-	$(MAKE) check-place check-floorplan-fails check-spares check-spares-fails eco-pins-fails current-density-fails
-	$(MAKE) top-trial top-trial-fails
-	$(MAKE) equiv
-	$(MAKE) ci-early
-	$(MAKE) ci-grade
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
-# The speed grade's bench at its own core period, then its layout through global placement and
-# scan stitching, with its constraints and taps judged on the stitched DEF.
-ci-grade:
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff/bench
-	$(MAKE) $(GRADE_VARS) gpl check-spares
-	signoff run $(GRADE_CONFIG) --early $(GRADE_BUILD)/stitch/$(DESIGN_TOP).def --out $(GRADE_BUILD)/signoff/early
+ci:
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_LANES) --output-sync=target THREADS=$(CI_THREADS) $(addprefix ci-,$(CI_STEPS)); status=$$?; \
+	echo "CI step times on $(CI_CORES) cores (load $$(cut -d' ' -f1-3 /proc/loadavg)):"; \
+	for step in $(CI_STEPS); do \
+	    awk -v step=$$step '$$1 == step { printf "  %-13s %5d s  exit %d\n", $$1, $$2, $$3; found = 1 } \
+	        END { if (!found) printf "  %-13s     - s  not run\n", step }' $(CI_TIMES); \
+	done; \
+	echo "CI total: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# $(call ci_step,NAME,COMMAND) runs COMMAND and prints and keeps its wall time.
+define ci_step
+	@mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); $(2); status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	    echo "CI $(1): $$seconds s, exit $$status"; echo "$(1) $$seconds $$status" >> $(CI_TIMES); exit $$status
+endef
+
+# SIGN-OFF FUNCTION CHECKS
+ci-function: views
+	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS))
+
+# The grade's bench at its own core period found an RTL fault that the base's clock ratio hid.
+ci-grade-bench: views
+	$(call ci_step,grade-bench,signoff run $(GRADE_CONFIG) -j $(THREADS) --only $(CI_BENCH_CHECKS) --out $(GRADE_BUILD)/signoff/bench)
+
+# BASE LAYOUT THROUGH SCAN STITCHING
+ci-layout: views
+	$(call ci_step,layout,$(MAKE) --no-print-directory gpl)
+
+ci-checks: ci-layout
+	$(call ci_step,checks,$(MAKE) --no-print-directory check-place check-floorplan-fails check-spares check-spares-fails eco-pins-fails current-density-fails)
+
+ci-equiv: ci-layout
+	$(call ci_step,equiv,$(MAKE) --no-print-directory equiv)
+
+# EARLY CHECKS
+# The base is judged on its stitched DEF and the ECO revision on the base's synthesized
+# netlist with its own constraints, since CI does not route the base that the ECO starts from.
+ci-early: ci-layout
+	$(call ci_step,early,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(STITCH_DEF) --out $(BUILD)/signoff/early)
+
+ci-eco-early: ci-layout
+	$(call ci_step,eco-early,$(MAKE) --no-print-directory eco-early)
+
+# TOP-LEVEL TRIAL
+# The trial routes a top around each level's committed abstract. Only the base's is listed
+# because the grade's abstract still fails on the lrx_data[2] antenna (r26).
+CI_TRIAL_GOALS := top-trial top-trial-fails
+
+ci-top-trial: views
+	$(call ci_step,top-trial,$(MAKE) --no-print-directory $(CI_TRIAL_GOALS))
+
+# SPEED GRADE
+# The grade's layout through scan stitching, its spares and its early check on the stitched DEF.
+ci-grade-layout: views
+	$(call ci_step,grade-layout,$(MAKE) --no-print-directory $(GRADE_VARS) gpl)
+
+ci-grade-spares: ci-grade-layout
+	$(call ci_step,grade-spares,$(MAKE) --no-print-directory $(GRADE_VARS) check-spares)
+
+ci-grade-early: ci-grade-layout
+	$(call ci_step,grade-early,signoff run $(GRADE_CONFIG) -j $(THREADS) --early $(GRADE_BUILD)/stitch/$(DESIGN_TOP).def --out $(GRADE_BUILD)/signoff/early)
 
 # The base revision, its ECO revision and the 100 MHz grade from their sources to GDS and
 # hand-off views, each judged by a whole release run of sign-off, one at a time, then the
 # project's own checks of each. Every step runs even when one before it fails, and the target
 # fails if any did.
-ECO_SIGNOFF_CONFIG := signoff/usb3_video_eco.toml
-
 signoff: final handoff
 	$(MAKE) eco-final eco-handoff
 	$(MAKE) $(GRADE_VARS) final handoff
