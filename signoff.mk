@@ -17,13 +17,15 @@ bench:
 
 # CONTINUOUS INTEGRATION
 # The steps run as jobs of one make, CI_LANES at a time, in the order of CI_STEPS as their
-# prerequisites allow. Sign-off's function checks take CI_FUNCTION_CORES for the whole run and
-# every other step at most CI_THREADS, so the lanes together stay within CI_CORES. A step that
-# fails stops only the steps that need it, and make ci then fails.
+# prerequisites allow. A step that fails stops only the steps that need it, and make ci then
+# fails. Sign-off holds four cores for each of its three bench builds (bench, coverage and
+# mutants) and starts a build only when cores are free, so below twelve cores the mutants'
+# build waited for the other two and the function checks took 1,316 s instead of about 700
+# (r34). They are therefore given every core. Each build then compiles one long file on one
+# core for most of its time, and the other two lanes, at CI_THREADS each, run beside them.
 CI_CORES          ?= $(shell nproc)
 CI_THREADS        ?= 4
 CI_LANES          := 3
-CI_FUNCTION_CORES := $(shell echo $$(( $(CI_CORES) - 2 * $(CI_THREADS) > $(CI_THREADS) ? $(CI_CORES) - 2 * $(CI_THREADS) : $(CI_THREADS) )))
 CI_TIMES          := $(BUILD)/ci/times.txt
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CI_BENCH_CHECKS   := lock,design,bench
@@ -51,7 +53,7 @@ endef
 
 # SIGN-OFF FUNCTION CHECKS
 ci-function: views
-	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_CORES) --only $(CI_FUNCTION_CHECKS))
+	$(call ci_step,function,signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only $(CI_FUNCTION_CHECKS))
 
 # The grade's bench at its own core period found an RTL fault that the base's clock ratio hid.
 ci-grade-bench: views
