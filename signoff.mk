@@ -19,10 +19,10 @@ bench:
 # The steps run as jobs of one make, CI_LANES at a time, in the order of CI_STEPS as their
 # prerequisites allow. A step that fails stops only the steps that need it, and make ci then
 # fails. Sign-off holds four cores for each of its three bench builds (bench, coverage and
-# mutants) and starts a build only when cores are free, so below twelve cores the mutants'
-# build waited for the other two and the function checks took 1,316 s instead of about 700
-# (r34). They are therefore given every core. Each build then compiles one long file on one
-# core for most of its time, and the other two lanes, at CI_THREADS each, run beside them.
+# mutants) and starts the next build only while a core is left free. At seven cores the
+# mutants' build started 620 s late and the function checks took 1,316 s (r34), so they get
+# every core. Each build compiles one long file on one core for most of its time, and the
+# other two lanes, at CI_THREADS each, run beside them.
 CI_CORES          ?= $(shell nproc)
 CI_THREADS        ?= 4
 CI_LANES          := 3
@@ -79,8 +79,8 @@ ci-eco-early: ci-layout
 	$(call ci_step,eco-early,$(MAKE) --no-print-directory eco-early)
 
 # TOP-LEVEL TRIAL
-# The trial routes a top around each level's committed abstract. Only the base's is listed
-# because the grade's abstract still fails on the lrx_data[2] antenna (r26).
+# The trial routes a top around a level's committed abstract. The base's runs here, and the
+# grade's still fails on the lrx_data[2] antenna (r26).
 CI_TRIAL_GOALS := top-trial top-trial-fails
 
 ci-top-trial: views

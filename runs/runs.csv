@@ -54,3 +54,8 @@ r26,usb3_video top trial (whole-outline met5),dadf75d,3,top trial,,,,,,0,86,,,,r
 r27,usb3_video_a1,75381db,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_eco_a1,75381db,3,release,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_100_a1,75381db,3,release,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r27_a1_timed_synthesis.rst
+r34,usb3_video,a2d58b0,3,ci stitched,0.187,0.00,4.059,3.064,0.103,,,,,,r34_ci_time.rst
+r34,usb3_video_100,a2d58b0,3,ci stitched,-0.372,-10.68,3.21,3.482,0.074,,,,,,r34_ci_time.rst
+r34,usb3_video,07f0ab5,3,ci stitched,0.187,0.00,4.059,3.064,0.103,,,,,,r34_ci_time.rst
+r34,usb3_video_100,07f0ab5,3,ci stitched,-0.372,-10.68,3.21,3.482,0.074,,,,,,r34_ci_time.rst
+r34,usb3_video_eco,07f0ab5,3,ci early on the synthesized netlist,,,,,,,,,,,r34_ci_time.rst
