@@ -59,3 +59,8 @@ r33,usb3_video_100,a2d58b0,3,final,0.637,0.00,3.396,3.294,0.097,,,,,,r33_ahb_reg
 r33,usb3_video,cfb09d3,3,signoff partial,0.853,0.00,,,0.071,0,,32382,408967,48.6,r33_ahb_region.rst
 r33,usb3_video_eco,cfb09d3,3,signoff partial,0.853,0.00,,,0.085,0,,32425,409075,48.6,r33_ahb_region.rst
 r33,usb3_video_100,cfb09d3,3,signoff partial,0.359,0.00,,,0.072,0,,33929,416341,48.8,r33_ahb_region.rst
+r34,usb3_video,a2d58b0,3,ci stitched,0.187,0.00,4.059,3.064,0.103,,,,,,r34_ci_time.rst
+r34,usb3_video_100,a2d58b0,3,ci stitched,-0.372,-10.68,3.21,3.482,0.074,,,,,,r34_ci_time.rst
+r34,usb3_video,07f0ab5,3,ci stitched,0.187,0.00,4.059,3.064,0.103,,,,,,r34_ci_time.rst
+r34,usb3_video_100,07f0ab5,3,ci stitched,-0.372,-10.68,3.21,3.482,0.074,,,,,,r34_ci_time.rst
+r34,usb3_video_eco,07f0ab5,3,ci early on the synthesized netlist,,,,,,,,,,,r34_ci_time.rst
