@@ -37,7 +37,7 @@ foreach inst $trunk_insts {
 set trunk_nets [lmap net $trunk_nets { get_nets [$net getName] }]
 set_dont_touch $trunk_nets
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.15
+clock_tree_synthesis -max_skew 0.15 -max_slew 0.22 -sink_clustering_size 30
 unset_dont_touch $trunk_nets
 
 # The spare flops are kept from repair again.
@@ -77,9 +77,12 @@ foreach region $tap_regions {
 }
 
 # SRAM CLOCK GATES
-# The builder leaves the SRAM gates small and may move them off the pin. Each is put back beside
-# its pin and given the size whose clk0 comes nearest the registers' mean late arrival with an
-# edge of at most 0.15 ns.
+# The builder balances each SRAM gate as a small gate and often feeds it through a chain of its
+# own small buffers, so that once the gate is back beside its pin and sized for the edge, clk0
+# came up to 0.19 ns after the registers. Each gate is therefore tried in each size on each net
+# of its own polarity on the way back to its tap, and kept where clk0 comes nearest the
+# registers' mean late arrival with an edge of at most 0.15 ns. Builder cells that are left
+# driving nothing are removed.
 set register_arrivals {}
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM)} continue
@@ -87,28 +90,72 @@ foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered 
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
 
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { return $iterm }
+    }
+}
+
 set sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 dict for {name location} $sram_gates {
-    [$block findInst $name] setLocation {*}$location
-    estimate_parasitics -placement
+    set gate [$block findInst $name]
+    $gate setLocation {*}$location
+    set clock_input [$gate findITerm CLK]
+    set built_feed [$clock_input getNet]
+    set feeds [list $built_feed]
+    set net $built_feed
+    set inverted 0
+    while 1 {
+        set driver [clock_driver $net]
+        if {$driver eq "" || [string match clock_* [$driver getName]]} break
+        if {[string match *inv* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+        set net [[input_of $driver] getNet]
+        if {!$inverted} { lappend feeds $net }
+    }
+
     set cell [get_cells [string map {[ \\[ ] \\]} $name]]
     set pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]] -filter "name == clk0"]
     set best ""
-    foreach size $sizes {
-        replace_cell $cell $size
-        if {[get_property $pin slew_max] > 0.15} continue
-        set error [expr {abs([get_property $pin arrival_max_rise] - $register_mean)}]
-        if {$best eq "" || $error < $best_error} {
-            set best $size
-            set best_error $error
+    foreach feed $feeds {
+        $clock_input disconnect
+        $clock_input connect $feed
+        estimate_parasitics -placement
+        foreach size $sizes {
+            replace_cell $cell $size
+            if {[get_property $pin slew_max] > 0.15} continue
+            set error [expr {abs([get_property $pin arrival_max_rise] - $register_mean)}]
+            if {$best eq "" || $error < $best_error} {
+                set best $size
+                set best_feed $feed
+                set best_error $error
+            }
         }
     }
     if {$best eq ""} {
         error "clock_tree: no gate size gives [get_full_name $pin] an edge of 0.15 ns"
     }
+    $clock_input disconnect
+    $clock_input connect $best_feed
     replace_cell $cell $best
-    puts [format "SRAM clock %s: %s, %+.3f ns from the register mean of %.3f ns, edge %.3f ns" [get_full_name $pin] $best \
-        [expr {[get_property $pin arrival_max_rise] - $register_mean}] $register_mean [get_property $pin slew_max]]
+
+    set net $built_feed
+    while {$net ne $best_feed && [llength [$net getITerms]] == 1} {
+        set driver [clock_driver $net]
+        set next [[input_of $driver] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+    estimate_parasitics -placement
+    puts [format "SRAM clock %s: %s on %s, %+.3f ns from the register mean of %.3f ns, edge %.3f ns" [get_full_name $pin] \
+        $best [$best_feed getName] [expr {[get_property $pin arrival_max_rise] - $register_mean}] $register_mean \
+        [get_property $pin slew_max]]
 }
 
 # PORT BUDGETS
