@@ -37,7 +37,7 @@ foreach inst $trunk_insts {
 set trunk_nets [lmap net $trunk_nets { get_nets [$net getName] }]
 set_dont_touch $trunk_nets
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.15 -max_slew 0.22 -sink_clustering_size 30
+clock_tree_synthesis -max_skew 0.15
 unset_dont_touch $trunk_nets
 
 # The spare flops are kept from repair again.
