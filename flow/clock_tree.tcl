@@ -14,7 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# GATE COPIES
+# CLOCK GATES
 source flow/clock_gates.tcl
 
 # CORE TRUNK
