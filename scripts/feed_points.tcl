@@ -23,6 +23,8 @@ while {[gets $channel line] >= 0} {
     if {![regexp {met5 \d+ .*STRIPE \( (\S+) (\S+) \) \( (\S+) (\S+) \)} $line -> x1 y1 x2 y2]} { continue }
     if {$x2 eq "*"} { set x2 $x1 }
     if {$y2 eq "*"} { set y2 $y1 }
+    # The landings on the SRAM ring bars run north to south for about 22 um and feed nothing.
+    if {$x1 == $x2 && abs($y2 - $y1) < 50 * $units} { continue }
     if {$y1 != $y2} {
         puts stderr "feed_points: $net has a met5 strap that is not east to west at x = $x1"
         exit 1
