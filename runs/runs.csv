@@ -54,3 +54,11 @@ r26,usb3_video top trial (whole-outline met5),dadf75d,3,top trial,,,,,,0,86,,,,r
 r27,usb3_video_a1,75381db,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_eco_a1,75381db,3,release,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_100_a1,75381db,3,release,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r27_a1_timed_synthesis.rst
+r29,usb3_video,495b97c,3,final and power,1.410,0.00,3.360,3.428,0.079,,,,,,r29_rtl_power.rst
+r29,usb3_video,1de95e8,3,final and power; bench mutants coverage,1.103,0.00,3.969,4.365,0.072,,,,,,r29_rtl_power.rst
+r29,usb3_video,b2fdfcf,3,final and power; bench mutants coverage,1.311,0.00,3.428,3.716,0.065,,,,,,r29_rtl_power.rst
+r29,usb3_video,bade91f,3,final and power; bench mutants coverage,1.140,0.00,4.162,4.586,0.076,,,,,,r29_rtl_power.rst
+r29,usb3_video,8310257,3,final and power; bench mutants coverage,1.453,0.00,3.096,3.817,0.066,,,,,,r29_rtl_power.rst
+r29,usb3_video,3d62e6b,3,final and power; bench mutants coverage,0.942,0.00,4.122,5.002,0.083,,,,,,r29_rtl_power.rst
+r29,usb3_video_100,495b97c,3,final and power,0.534,0.00,3.105,3.938,0.056,,,,,,r29_rtl_power.rst
+r29,usb3_video_100,3d62e6b,3,final and power; bench mutants coverage,0.486,0.00,3.144,3.700,0.071,,,,,,r29_rtl_power.rst
