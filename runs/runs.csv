@@ -64,3 +64,11 @@ r34,usb3_video_100,a2d58b0,3,ci stitched,-0.372,-10.68,3.21,3.482,0.074,,,,,,r34
 r34,usb3_video,07f0ab5,3,ci stitched,0.187,0.00,4.059,3.064,0.103,,,,,,r34_ci_time.rst
 r34,usb3_video_100,07f0ab5,3,ci stitched,-0.372,-10.68,3.21,3.482,0.074,,,,,,r34_ci_time.rst
 r34,usb3_video_eco,07f0ab5,3,ci early on the synthesized netlist,,,,,,,,,,,r34_ci_time.rst
+r29,usb3_video,495b97c,3,final and power,1.410,0.00,3.360,3.428,0.079,,,,,,r29_rtl_power.rst
+r29,usb3_video,1de95e8,3,final and power; bench mutants coverage,1.103,0.00,3.969,4.365,0.072,,,,,,r29_rtl_power.rst
+r29,usb3_video,b2fdfcf,3,final and power; bench mutants coverage,1.311,0.00,3.428,3.716,0.065,,,,,,r29_rtl_power.rst
+r29,usb3_video,bade91f,3,final and power; bench mutants coverage,1.140,0.00,4.162,4.586,0.076,,,,,,r29_rtl_power.rst
+r29,usb3_video,8310257,3,final and power; bench mutants coverage,1.453,0.00,3.096,3.817,0.066,,,,,,r29_rtl_power.rst
+r29,usb3_video,3d62e6b,3,final and power; bench mutants coverage,0.942,0.00,4.122,5.002,0.083,,,,,,r29_rtl_power.rst
+r29,usb3_video_100,495b97c,3,final and power,0.534,0.00,3.105,3.938,0.056,,,,,,r29_rtl_power.rst
+r29,usb3_video_100,3d62e6b,3,final and power; bench mutants coverage,0.486,0.00,3.144,3.700,0.071,,,,,,r29_rtl_power.rst
