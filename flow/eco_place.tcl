@@ -99,6 +99,7 @@ foreach inst [$block getInsts] {
         lappend held_cells $inst
     }
 }
+foreach net $moved_nets { $net setDoNotTouch 0 }
 set held_nets {}
 foreach net [$block getNets] {
     if {$net in $moved_nets || [$net isSpecial] || [$net isDoNotTouch]} continue

@@ -141,6 +141,31 @@ foreach port [get_ports -filter "direction == input" *] {
 }
 puts "PORT $port_buffers inputs buffered after placement"
 
+# INPUT BUFFERS AT THE PINS
+# Each input's buffer is moved to the core's edge beside its pin, and the short net between
+# them is kept from repair. Left where placement puts it, the buffer of an east link input
+# stood up to 667 um in, and the block's own met3 on the port net then took most of the
+# antenna allowance of the pin's diode, so that a top route of 160 um broke the rule.
+set moved_buffers 0
+foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    if {[string match clk_* $name]} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {![regexp {__(clk)?buf_} [[$buffer getMaster] getName]]} continue
+    set pin [[[ord::get_db_block] findBTerm $name] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000 - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000 - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr moved_buffers
+}
+puts "PORT $moved_buffers input buffers moved beside their pins"
+
 estimate_parasitics -placement
 report_clock_slacks
 

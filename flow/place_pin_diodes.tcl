@@ -91,7 +91,11 @@ proc place_pin_diodes {ports} {
         set diode [$block findInst $name]
         if {$diode eq "NULL"} {
             set diode [odb::dbInst_create $block $master $name]
-            [$diode findITerm DIODE] connect [$bterm getNet]
+            set net [$bterm getNet]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$diode findITerm DIODE] connect $net
+            $net setDoNotTouch $held
         } elseif {[[$diode findITerm DIODE] getNet] ne [$bterm getNet]} {
             error "pin_diodes: $name is not on the net of $port"
         }
