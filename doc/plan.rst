@@ -296,10 +296,11 @@ The 3.6 mm to the farthest registers cost 3.6 x 0.44 = 1.6 ns of repeated
 wire. Below that come the clock gates and the leaf levels. A gated branch
 (the ``sdlclkp_2`` and its own tree, up to 408 registers) takes 1.1 to 1.3 ns
 on our layouts, and the tap and the last leaf stage about 0.3 ns. The
-insertion delay then follows as about 1.6 + 1.2 + 0.3 = 3.1 ns. We build the
-tree to stay under 3.6 ns, so that the tree that the ECO freezes keeps
-0.4 ns to the 4.0 ns target. Skew is held to 0.3 ns at the slow corner,
-SRAM clock pins included.
+insertion delay then follows as about 1.6 + 1.2 + 0.3 = 3.1 ns. Releases 1.x
+built the tree to stay under 3.6 ns, so that the tree that the ECO freezes
+kept 0.4 ns to the first floorplan's 4.0 ns, with 0.3 ns of skew. Revision B0
+holds every level to 3.0 ns and 0.25 ns, from the trunk measured without the
+builder's cells (Revision B0, Clock tree).
 
 Gated branches
 ~~~~~~~~~~~~~~
@@ -988,12 +989,112 @@ period, while the fabric side's recovery and setup checks pass with
 several nanoseconds wherever the block has landed.
 
 
+Revision B0
+-----------
+
+Revision B0 is an all-layer respin of the three levels with A1's function
+in the sources (*Ports, packets and registers*, Revisions). It changes no
+port, register or cycle. What it changes follows from the release records
+of revisions A0 and A1: the power breakdown (r28), the clock tree (r22) and
+the top-level trial (r26).
+
+Power
+~~~~~
+
+Sign-off reads power on the bench's sustained workload at each level's
+periods, with a fixed 6 mW added for each SRAM. Of the base's 95.32 mW in
+release 1.3, 47.3 mW could move, and B0 aims to cut that by 10%: at most
+90.5 mW for the base and the ECO revision and 99.7 mW for the grade. The
+breakdown (r28) put 17.6 mW in the SRAMs' clock pins, 12.8 mW in flip-flops
+and 10.5 mW in the clock tree.
+
+* Each SRAM macro's clock runs through a clock gate of its own, enabled by
+  the registered select that drives ``csb0``. The macro's view charges
+  13.8 pJ on every clock edge whatever ``csb0`` holds, so an idle bank now
+  pays nothing. The gate's latch takes the select in the low phase, so the
+  edge that samples ``csb0`` and the falling edge of the read both pass,
+  and the read timing is that of A0. ``csb0`` stays high in scan mode.
+* Registers that load rarely sit behind gates: the read controller's line
+  table and request register, the packetizer's tag ring, the scheduler's
+  line queues and launch fields, the line writer's copies of the
+  configuration (loaded on ``cfg_changed``, raised by the register block in
+  the cycle after a configuration write), its stall and frame counts, the
+  bank columns' event and request stages, the link skid buffers and the
+  register block's read data (r29). The transmit datapath's gates were
+  already open only with payload data. The pixel and link port registers
+  stay on the free clock, with the other port registers. No register moves
+  to another cycle, and ACK to header stays at 4 core cycles at both
+  periods.
+
+Clock tree
+~~~~~~~~~~
+
+The target of 3.0 ns follows from r22's trunk, 1,773 um in 0.80 ns without
+the builder's cells (about 0.45 ns/mm): about 1.1 ns to the farthest sink at
+2.4 mm from the root, 0.38 ns for a gate and about 1 ns of local tree.
+Skew is held to 0.25 ns. The tree is built so (r30):
+
+* The trunk's nets are held from the tree builder, which builds only below
+  the taps and balances them there. Nothing is added on the trunk.
+* Each tap stands midway between its outermost clock pins, and a region
+  that clocks fewer than 200 registers hangs on its neighbour's tap toward
+  the root, so the east region shares bank 3's tap and the trunk has 12
+  cells.
+* Every core clock gate, copies included, stands at the middle of its own
+  registers, and each SRAM gate 6 um west of its macro, level with
+  ``clk0``. After the tree, each SRAM gate is sized and fed from the net of
+  its tap's tree that brings ``clk0`` nearest the registers' mean arrival.
+
+Pins
+~~~~
+
+Every signal input pin has a ``diode_2`` of its own, fixed on the free site
+nearest the pin after the clock tree, when the port nets are final, and the
+abstract gives the pin the diode's 0.4347 um2 of diffusion (r31). With that
+diode the kit's side-area ratio on met2 to met4 rises from 400 to 2,773.9,
+which the block's own wire on the port net must leave to the top. Each
+input's port buffer therefore stands at the core's edge beside its pin, and
+the net between them is kept from repair: a buffer left where placement
+put it stood up to 667 um in, and its net then took most of that allowance.
+The late change moves the diode of each pixel input beside its new pin and
+counts it among its changed cells.
+
+Power grid
+~~~~~~~~~~
+
+Every supply element must stay within 80% of the technology LEF's average
+current limit at the SRAMs' 6 mW. A 1.60 um met5 strap over a macro's
+1.74 um met4 ring bar leaves room for one via4 cut, which carried 95.7% of
+its limit in the grade (r24). Where a strap crosses a ring bar of its own
+net, the grid draws a met5 landing along the bar with four more cuts, at 5.2
+and 10.4 um on each side of the strap's own cut (r32). The outer cut with its
+enclosure reaches 11.11 um from the strap's centre line, 1.69 um short of
+the other net's strap, and 5.2 um keeps the cuts' met4 nodes apart in the
+IR analysis, which merges nodes closer than 4.6 um. The abstract obstructs
+the landings as drawn, so the channels between straps close over each ring
+bar, and the feed points at the strap ends are unchanged.
+
+Register region
+~~~~~~~~~~~~~~~
+
+The AHB-Lite register block's fabric registers, the fabric crossing's and
+the fabric port buffers are held in a region on the south edge beside their
+pins, from (4,025.7, 19.0) to (4,207.8, 73.4) um in the base, and the spare
+stage puts two clusters with all four fabric spare flops inside it (r33).
+Every fabric register of the block then has a spare flop within 100 um,
+which the spare check holds.
+
+
 Revision A1
 -----------
 
+Revision A1 was made in metal alone on each layout of release 1.3, and its
+flow (``eco/a1/``, ``flow/a1_*``) is kept at that release's commit, which
+rebuilds A0 and A1. The rest of this section describes that fix.
+
 Revision A1 adds one register and a few gates in the fabric domain, in metal
-alone on each released layout (*Ports, packets and registers*, Reset events
-in A1). The register ``link_was_in_reset`` holds the previous STATUS[1], its
+alone on each released layout (*Ports, packets and registers*, Reset
+events). The register ``link_was_in_reset`` holds the previous STATUS[1], its
 event is ORed into IRQ_STATUS[3]'s next state, and the read data's bits 0
 and 1 take the ID's new low bits. The fix is a flow of four stages on the
 routed A0 database (``make a1-base``, ``a1-eco``, ``a1-grade``):
