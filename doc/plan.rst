@@ -963,8 +963,9 @@ change them. The grade signed off at r11 with +0.597 ns of setup slack,
 +0.086 ns of hold slack, and a core clock insertion of 3.145 ns with
 0.163 ns of skew at ss.
 
-The AHB-Lite register block is not fenced near its pins in either grade,
-and the placer decides where it lies. Its registers feed the held address
+In releases 1.x the AHB-Lite register block was not fenced near its pins in
+either grade, and the placer decided where it lay. Revision B0 holds its
+fabric registers in a region beside the pins (Revision B0, Register region). Its registers feed the held address
 and write data into the core side's decode, whose configuration registers
 lie along the whole strip and are read by every stream. The logic cones of
 the block's 86 registers reach 2,837 core-side register inputs against
@@ -982,11 +983,10 @@ The position is not stable from one netlist to the next. In the base
 rebuilt for this release (r12) all but the 17 write-data registers lie at
 3.94 to 4.19 mm, and in the grade (r11) all 86 lie at 4.02 to 4.19 mm,
 where the same reset path takes 1.60 ns through 4 buffers with +7.99 ns of
-slack. The grade keeps this placement without a fence. A fence at the pins
-would hold the block there in every build, but it would move the length
-onto the held-data paths into the core side, which are bounded by one core
-period, while the fabric side's recovery and setup checks pass with
-several nanoseconds wherever the block has landed.
+slack. The grade kept this placement without a fence, because a fence at
+the pins moves the length onto the held-data paths into the core side,
+which are bounded by one core period. B0's region holds only the fabric
+registers, and those paths passed in r33.
 
 
 Revision B0
