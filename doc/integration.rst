@@ -32,9 +32,9 @@ clock           frequency  source                      pin
 
 The three clocks are asynchronous to each other and the block contains all
 the synchronizers that it needs. The top level must not balance them against
-each other. The block's core tree has an insertion delay of 3.017 ns at the
-slow corner (run r06), and the flow holds it under 3.6 ns. The ECO revision
-keeps the same tree. A top-level register that talks to a ``pix_`` port
+each other. B0 holds the block's core tree to at most 3.0 ns of insertion
+delay and 0.25 ns of skew at the slow corner in every level (figures in the
+README's table). The ECO revision keeps the base's tree. A top-level register that talks to a ``pix_`` port
 must be timed with that latency, which the block's timing views contain.
 In scan shift all three clock pins run at 25 MHz.
 
@@ -138,13 +138,12 @@ obstructed over the whole outline.
 A minimal top routed against the base's abstract, with met4 trunks and met5
 landings on every strap end, passed with no router violation (run r26).
 
-Each input pin of the abstract carries the antenna areas and ratios of the
-block's own wiring to it, which the top's router must add to its own. One
-pin leaves the top almost nothing: in the 100 MHz grade, A0 and A1,
-``lrx_data[2]`` already has a met3 side-area ratio of 392.3 against 400, and
-the trial's 78 um of met3 to it reached 405.5, which bridges could not
-mend (run r26). The top must place a diode on that net beside the block's
-edge. The base's and the ECO revision's pins passed the same trial.
+Each input pin of the abstract carries the antenna areas of the block's
+own wiring to it and the diffusion of its pin diode, which the top's router
+must add to its own (Revision B0 below). In releases 1.x the 100 MHz
+grade's ``lrx_data[2]`` left the top almost nothing and needed a diode at
+the top (run r26). B0's pin diodes and input buffers at the pins close
+that.
 
 A strap of 4,796 um is about 85 ohm, and fed at both ends it drops most in
 the middle of the strip. The static drop at the workload's power, with
@@ -456,8 +455,10 @@ view                        contents
 ==========================  ================================================
 GDS                         layout, with the SRAM macros merged in
 LEF                         abstract with pins, supply pins (the met5
-                            straps), met1 to met4 obstructions and the
-                            met5 obstruction over the straps alone
+                            straps), met1 to met4 obstructions, the
+                            met5 obstruction over the straps and the
+                            ring landings, and each input pin's
+                            diffusion area
 Liberty, one a corner       timing model at ss_100C_1v60, tt_025C_1v80 and
                             ff_n40C_1v95, each written in a session of its
                             own corner from constraints without a driving
@@ -519,45 +520,48 @@ for the grade), so the hand-off SDC of each grade carries its own period.
 The figures through the SRAMs are estimates in both grades, as above.
 
 
-Revision A1
+Revision B0
 -----------
 
-Revision A1 is made from each released layout in metal alone, on spare
-cells, and changes only the AHB-Lite register block. The release of the link
-domain now sets IRQ_STATUS[3] as the release of the core domain does, and ID
-reads 32'h5556_0002 (32'h5556_0001 in A0). No register bit is added, and
-IRQ_ENABLE and ``irq`` work as before. The exact rules are in *Ports,
-packets and registers*, section Reset events.
+Revision B0 is the next tape-out of all three levels, built from sources
+that hold A1's function (*Ports, packets and registers*, Revisions). The
+module, pins, pin tables, port budgets, clocks, resets, scan chains and
+modes are those of A0 and A1, and the views keep the level names
+``usb3_video``, ``usb3_video_eco`` and ``usb3_video_100``. For the top level
+B0 changes the following:
 
-Nothing changes at the ports. Each A1 level keeps the pins, pin table,
-budgets, supplies, scan chains and modes of the level that it is
-made from, and its views carry that level's names with an ``_a1`` suffix:
+* Pin diodes. Every signal input pin has a ``diode_2`` inside the block
+  within 30 um of the pin, and the LEF gives each input pin 0.4347 um2 of
+  diffusion (``ANTENNADIFFAREA``). Each input's port buffer stands at the
+  core's edge beside its pin, so the block's own wire on a port net is
+  short. The top needs no diode of its own at the block's edge: the
+  top-level trial routes every pin of all three abstracts with no antenna
+  repair, also with every top route 156 um long (``make top-trials``).
+  The diode raises the kit's side-area ratio on met2 to met4 from 400 to
+  about 2,770, which is what a top route may take, so a top route of
+  several hundred micrometres to one pin still needs a check.
+* Supply grid. Where a met5 strap crosses an SRAM ring bar of its own net,
+  the grid adds a met5 landing 22 um long along the bar with four more via4
+  cuts. The abstract's met5 obstruction covers the landings as drawn, so
+  the channels between straps are closed over each ring bar, about 5 um of
+  x at both edges of every bank column. The straps, their ends and the
+  feed points are unchanged.
+* Power and clock. The SRAM clocks and the registers that load rarely are
+  gated, and the core clock tree is built without balancing delay on its
+  trunk. Power and the core clock's insertion delay fall (see the README's
+  table), and the timing views carry the new latency.
+* Register placement. The AHB-Lite register block's fabric registers and
+  the fabric port buffers sit in a region on the south edge beside their
+  pins, with four fabric spare flops inside it.
+* Spares. Every level carries spare clusters by the rules of release 1.2,
+  listed below for the base.
 
-===================  =====================  ==========================
-A0 level             A1 level               made from
-===================  =====================  ==========================
-``usb3_video``       ``usb3_video_a1``      the base revision
-``usb3_video_eco``   ``usb3_video_eco_a1``  the ECO revision
-``usb3_video_100``   ``usb3_video_100_a1``  the 100 MHz grade
-===================  =====================  ==========================
+Firmware sees A1's register block. A link reset alone raises
+IRQ_STATUS[3], and firmware must restore the device's default state as it
+does after a core reset, because for the device this is a USB warm or hot
+reset. STATUS shows a domain still in reset, and S_STATUS[0] of each stream
+tells a core reset (every stream halted) from a link reset (streams as
+they were). ID reads 32'h5556_0002. A driver written for A0 keeps working,
+because it already clears and enables IRQ_STATUS[3].
 
-A top level instantiates one revision of a level, never both.
-
-For firmware, A1 changes the following:
-
-* A link reset alone now raises IRQ_STATUS[3]. For the device this is a USB
-  warm or hot reset, which returns it to its default state, so firmware
-  must restore the default state as it does after a core reset.
-* To tell which domain was reset, firmware reads STATUS, which shows a
-  domain that is still in reset, and S_STATUS[0] of each stream. A core
-  reset leaves every stream halted, while a link reset alone leaves the
-  streams and every core-side register as they were.
-* At start-up the link domain's release sets IRQ_STATUS[3] when it comes
-  after the fabric's, as the core domain's release already does in A0.
-* ID tells the revisions apart.
-
-A driver written for A0 keeps working on A1. It already clears and enables
-IRQ_STATUS[3], so a link reset cannot leave ``irq`` held high. Its
-handling of a core reset now runs after a link reset too, where it writes
-the core-side registers with the values that they still hold, and writing
-S_CTRL[0] = 1 to a stream that is already enabled changes nothing.
+Revisions A0 and A1 are rebuilt from release 1.3's commit (README).
