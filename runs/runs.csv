@@ -54,3 +54,11 @@ r26,usb3_video top trial (whole-outline met5),dadf75d,3,top trial,,,,,,0,86,,,,r
 r27,usb3_video_a1,75381db,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_eco_a1,75381db,3,release,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_100_a1,75381db,3,release,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r27_a1_timed_synthesis.rst
+r31,usb3_video (no pin diodes),a2d58b0,3,final,1.373,0.00,3.405,2.417,0.065,,,32024,,49,r31_pin_diodes.rst
+r31,usb3_video,e1d33ec,3,final,1.352,0.00,3.460,2.466,0.062,,,32210,,49,r31_pin_diodes.rst
+r31,usb3_video_eco,e1d33ec,3,final,1.352,0.00,1.874,2.466,0.062,,,32212,,49,r31_pin_diodes.rst
+r31,usb3_video_100 (no pin diodes),a2d58b0,3,final,0.637,0.00,3.396,3.294,0.097,,,33169,,49,r31_pin_diodes.rst
+r31,usb3_video_100,e1d33ec,3,final,0.616,0.00,3.517,3.314,0.095,,,33368,,49,r31_pin_diodes.rst
+r31,usb3_video top trial,e1d33ec,3,top trial,,,,,,0,0,,,,r31_pin_diodes.rst
+r31,usb3_video_eco top trial,e1d33ec,3,top trial,,,,,,0,0,,,,r31_pin_diodes.rst
+r31,usb3_video_100 top trial,e1d33ec,3,top trial,,,,,,0,0,,,,r31_pin_diodes.rst
