@@ -72,3 +72,11 @@ r29,usb3_video,8310257,3,final and power; bench mutants coverage,1.453,0.00,3.09
 r29,usb3_video,3d62e6b,3,final and power; bench mutants coverage,0.942,0.00,4.122,5.002,0.083,,,,,,r29_rtl_power.rst
 r29,usb3_video_100,495b97c,3,final and power,0.534,0.00,3.105,3.938,0.056,,,,,,r29_rtl_power.rst
 r29,usb3_video_100,3d62e6b,3,final and power; bench mutants coverage,0.486,0.00,3.144,3.700,0.071,,,,,,r29_rtl_power.rst
+r31,usb3_video (no pin diodes),a2d58b0,3,final,1.373,0.00,3.405,2.417,0.065,,,32024,,49,r31_pin_diodes.rst
+r31,usb3_video,e1d33ec,3,final,1.352,0.00,3.460,2.466,0.062,,,32210,,49,r31_pin_diodes.rst
+r31,usb3_video_eco,e1d33ec,3,final,1.352,0.00,1.874,2.466,0.062,,,32212,,49,r31_pin_diodes.rst
+r31,usb3_video_100 (no pin diodes),a2d58b0,3,final,0.637,0.00,3.396,3.294,0.097,,,33169,,49,r31_pin_diodes.rst
+r31,usb3_video_100,e1d33ec,3,final,0.616,0.00,3.517,3.314,0.095,,,33368,,49,r31_pin_diodes.rst
+r31,usb3_video top trial,e1d33ec,3,top trial,,,,,,0,0,,,,r31_pin_diodes.rst
+r31,usb3_video_eco top trial,e1d33ec,3,top trial,,,,,,0,0,,,,r31_pin_diodes.rst
+r31,usb3_video_100 top trial,e1d33ec,3,top trial,,,,,,0,0,,,,r31_pin_diodes.rst
