@@ -40,11 +40,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -max_skew 0.15
 unset_dont_touch $trunk_nets
 
-# The spare flops are kept from repair again.
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-
 # TAP ARRIVALS
 proc clock_pins_below {net} {
     set pins {}
@@ -156,6 +151,154 @@ dict for {name location} $sram_gates {
     puts [format "SRAM clock %s: %s on %s, %+.3f ns from the register mean of %.3f ns, edge %.3f ns" [get_full_name $pin] \
         $best [$best_feed getName] [expr {[get_property $pin arrival_max_rise] - $register_mean}] $register_mean \
         [get_property $pin slew_max]]
+}
+
+# CHAINED LEAVES
+# The builder hangs some leaf buffers on the net of another leaf, and once an SRAM gate has left
+# such a net its buffer only passes the edge on. The three registers of one such leaf on the
+# integrated base came 0.11 ns after all others. A chained leaf whose registers stray more than
+# half the builder's skew bound from the register mean is therefore tried on each net of its
+# own polarity back to its tap, and with its registers joined to the feeding net. The choice
+# with the least core skew is kept, the leaf's own distance from the mean deciding between
+# skews within 2 ps, as long as no clock pin edge exceeds 0.15 ns.
+set core_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)" *] -filter "name == clk0"]
+foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match *lclkp* $master] && $master ne $::env(SRAM)} { lappend core_pins $pin }
+}
+proc core_spread {} {
+    set arrivals [lmap pin $::core_pins { get_property $pin arrival_max_rise }]
+    return [list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+proc move_sinks {sinks net} {
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+proc register_pins {iterms} {
+    set pins {}
+    foreach iterm $iterms {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || [regexp {lclkp|__(clk)?(buf|inv|dlygate|clkdlybuf)} $master]} continue
+        lappend pins [get_pins [string map {\\ {} [ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    return $pins
+}
+
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set feed [[input_of $inst] getNet]
+    set driver [clock_driver $feed]
+    if {[llength [register_pins [$feed getITerms]]] || ($driver ne "" && [string match clkbuf_leaf_* [$driver getName]])} {
+        lappend chained [$inst getName]
+    }
+}
+
+set least_stray 0.075
+set buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+foreach name $chained {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set buffer_input [input_of $inst]
+    set built_feed [$buffer_input getNet]
+    set out [[$inst findITerm X] getNet]
+    set sinks [lmap iterm [$out getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    set pins [clock_pins_below $out]
+    if {![llength $pins]} continue
+    lassign [core_spread] skew_before mean
+    set stray [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin arrival_max_rise] - $mean)} }]]
+    if {$stray <= $least_stray} continue
+
+    set cell [get_cells $name]
+    set master [[$inst getMaster] getName]
+    set sizes [list $master]
+    if {![string match *inv* $master]} { set sizes [lsort -unique [concat $master $buffer_sizes]] }
+    set feeds [list $built_feed]
+    set net $built_feed
+    set inverted 0
+    while 1 {
+        set driver [clock_driver $net]
+        if {$driver eq "" || [string match clock_* [$driver getName]]} break
+        if {[string match *inv* [[$driver getMaster] getName]]} { set inverted [expr {!$inverted}] }
+        set net [[input_of $driver] getNet]
+        if {!$inverted} { lappend feeds $net }
+    }
+    set choices [list [list feed $built_feed $master]]
+    foreach feed $feeds {
+        foreach size $sizes {
+            if {$feed ne $built_feed || $size ne $master} { lappend choices [list feed $feed $size] }
+        }
+    }
+    set feed_driver [clock_driver $built_feed]
+    if {[string match clkbuf_* [$feed_driver getName]] && ![string match *inv* $master]
+            && [llength [register_pins $sinks]] == [llength $sinks]} {
+        set feed_cell [get_cells [$feed_driver getName]]
+        set feed_master [[$feed_driver getMaster] getName]
+        foreach size [lsort -unique [concat $feed_master $buffer_sizes]] {
+            lappend choices [list join $built_feed $size]
+        }
+    }
+
+    set best ""
+    foreach choice $choices {
+        lassign $choice kind feed size
+        $buffer_input disconnect
+        if {$kind eq "join"} {
+            move_sinks $sinks $feed
+            replace_cell $feed_cell $size
+        } else {
+            $buffer_input connect $feed
+            replace_cell $cell $size
+        }
+        estimate_parasitics -placement
+        lassign [core_spread] skew
+        set edge_pins [concat $pins [register_pins [$feed getITerms]]]
+        set slew [tcl::mathfunc::max {*}[lmap pin $edge_pins { get_property $pin slew_max }]]
+        set error [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin arrival_max_rise] - $mean)} }]]
+        if {$kind eq "join"} {
+            move_sinks $sinks $out
+            replace_cell $feed_cell $feed_master
+        } else {
+            replace_cell $cell $master
+        }
+        if {$slew > 0.15 && $best ne ""} continue
+        if {$best eq "" || $skew < $best_skew - 0.002 || ($skew < $best_skew + 0.002 && $error < $best_error)} {
+            set best $choice
+            set best_skew $skew
+            set best_error $error
+        }
+    }
+    lassign $best kind feed size
+    $buffer_input disconnect
+    if {$kind eq "join"} {
+        move_sinks $sinks $feed
+        replace_cell $feed_cell $size
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+    } else {
+        $buffer_input connect $feed
+        replace_cell $cell $size
+    }
+    set net $built_feed
+    while {$net ne $feed && [llength [$net getITerms]] == 1} {
+        set driver [clock_driver $net]
+        set next [[input_of $driver] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+    estimate_parasitics -placement
+    puts [format "CLOCK chained %s, %d clock pins %.3f ns from the mean: %s %s as %s, core skew %.3f to %.3f ns" $name \
+        [llength $pins] $stray [expr {$kind eq "join" ? "joined to" : "fed from"}] [$feed getName] $size $skew_before \
+        [lindex [core_spread] 0]]
+}
+
+# The spare flops are kept from repair again.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
 # PORT BUDGETS
