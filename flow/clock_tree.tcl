@@ -153,14 +153,15 @@ dict for {name location} $sram_gates {
         [get_property $pin slew_max]]
 }
 
-# CHAINED LEAVES
-# The builder hangs some leaf buffers on the net of another leaf, and once an SRAM gate has left
-# such a net its buffer only passes the edge on. The three registers of one such leaf on the
-# integrated base came 0.11 ns after all others. A chained leaf whose registers stray more than
-# half the builder's skew bound from the register mean is therefore tried on each net of its
-# own polarity back to its tap, and with its registers joined to the feeding net. The choice
-# with the least core skew is kept, the leaf's own distance from the mean deciding between
-# skews within 2 ps, as long as no clock pin edge exceeds 0.15 ns.
+# CHAINED BUFFERS
+# The builder hangs some of its buffers on a leaf net, or behind a leaf buffer that only passes
+# the edge on once an SRAM gate has left its net. Such a branch misses the balance of the rest.
+# On the integrated base three registers came 0.11 ns after all others and both bank 2 SRAM
+# clocks 0.14 ns after the mean. Every such buffer whose clock pins stray more than half the
+# builder's skew bound from the core mean is tried in each size on each net of its own polarity
+# back to its tap, and the registers of a leaf are also tried on its feeding net. The choice
+# with the least core skew is kept, the branch's own distance from the mean deciding within
+# 2 ps, as long as no clock pin edge of the branch or its feeding net exceeds 0.15 ns.
 set core_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)" *] -filter "name == clk0"]
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -170,6 +171,11 @@ proc core_spread {} {
     set arrivals [lmap pin $::core_pins { get_property $pin arrival_max_rise }]
     return [list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
         [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
 }
 proc move_sinks {sinks net} {
     foreach iterm $sinks {
@@ -204,7 +210,7 @@ foreach name $chained {
     if {$inst eq "NULL"} continue
     set buffer_input [input_of $inst]
     set built_feed [$buffer_input getNet]
-    set out [[$inst findITerm X] getNet]
+    set out [[output_of $inst] getNet]
     set sinks [lmap iterm [$out getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     set pins [clock_pins_below $out]
     if {![llength $pins]} continue
@@ -291,7 +297,7 @@ foreach name $chained {
         set net $next
     }
     estimate_parasitics -placement
-    puts [format "CLOCK chained %s, %d clock pins %.3f ns from the mean: %s %s as %s, core skew %.3f to %.3f ns" $name \
+    puts [format "CLOCK chained buffer %s, %d clock pins %.3f ns from the mean: %s %s as %s, core skew %.3f to %.3f ns" $name \
         [llength $pins] $stray [expr {$kind eq "join" ? "joined to" : "fed from"}] [$feed getName] $size $skew_before \
         [lindex [core_spread] 0]]
 }
