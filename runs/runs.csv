@@ -72,3 +72,8 @@ r29,usb3_video,8310257,3,final and power; bench mutants coverage,1.453,0.00,3.09
 r29,usb3_video,3d62e6b,3,final and power; bench mutants coverage,0.942,0.00,4.122,5.002,0.083,,,,,,r29_rtl_power.rst
 r29,usb3_video_100,495b97c,3,final and power,0.534,0.00,3.105,3.938,0.056,,,,,,r29_rtl_power.rst
 r29,usb3_video_100,3d62e6b,3,final and power; bench mutants coverage,0.486,0.00,3.144,3.700,0.071,,,,,,r29_rtl_power.rst
+r35,usb3_video,cd79170,3,final,0.754,0.00,3.403,4.804,0.079,,,,,,r35_clock_integrated.rst
+r35,usb3_video_100,cd79170,3,final,0.600,0.00,,,0.083,,,,,,r35_clock_integrated.rst
+r35,usb3_video,b9dd734,3,final,0.639,0.00,3.003,4.519,0.102,,,,,,r35_clock_integrated.rst
+r35,usb3_video_100,b9dd734,3,final,0.671,0.00,4.492,4.586,0.080,,,,,,r35_clock_integrated.rst
+r35,usb3_video_eco,b9dd734,3,final,0.639,0.00,2.194,4.519,0.113,,,,,,r35_clock_integrated.rst
