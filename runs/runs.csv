@@ -80,3 +80,8 @@ r31,usb3_video_100,e1d33ec,3,final,0.616,0.00,3.517,3.314,0.095,,,33368,,49,r31_
 r31,usb3_video top trial,e1d33ec,3,top trial,,,,,,0,0,,,,r31_pin_diodes.rst
 r31,usb3_video_eco top trial,e1d33ec,3,top trial,,,,,,0,0,,,,r31_pin_diodes.rst
 r31,usb3_video_100 top trial,e1d33ec,3,top trial,,,,,,0,0,,,,r31_pin_diodes.rst
+r35,usb3_video,cd79170,3,final,0.754,0.00,3.403,4.804,0.079,,,,,,r35_clock_integrated.rst
+r35,usb3_video_100,cd79170,3,final,0.600,0.00,,,0.083,,,,,,r35_clock_integrated.rst
+r35,usb3_video,b9dd734,3,final,0.639,0.00,3.003,4.519,0.102,,,,,,r35_clock_integrated.rst
+r35,usb3_video_100,b9dd734,3,final,0.671,0.00,4.492,4.586,0.080,,,,,,r35_clock_integrated.rst
+r35,usb3_video_eco,b9dd734,3,final,0.639,0.00,2.194,4.519,0.113,,,,,,r35_clock_integrated.rst
