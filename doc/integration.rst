@@ -516,12 +516,14 @@ B0 changes the following:
   within 30 um of the pin, and the LEF gives each input pin 0.4347 um2 of
   diffusion (``ANTENNADIFFAREA``). Each input's port buffer stands at the
   core's edge beside its pin, so the block's own wire on a port net is
-  short. The top needs no diode of its own at the block's edge: the
-  top-level trial routes every pin of all three abstracts with no antenna
-  repair, also with every top route 156 um long (``make top-trials``).
-  The diode raises the kit's side-area ratio on met2 to met4 from 400 to
-  about 2,770, which is what a top route may take, so a top route of
-  several hundred micrometres to one pin still needs a check.
+  short. The top-level trial routes every pin of all three abstracts with
+  no antenna repair, with 78.2 um of top wire to each pin (``make
+  top-trials``) and also with 156.4 um. With 312.8 um to every pin it fails
+  on 50 nets of the base, 12 of the ECO revision and 43 of the grade (run
+  r36), because one diode raises the kit's side-area ratio on met2 to met4
+  only from 400 to about 2,770. A top route longer than about 150 um to an
+  input pin therefore needs the top's own antenna check, and a diode of its
+  own where it fails.
 * Supply grid. Where a met5 strap crosses an SRAM ring bar of its own net,
   the grid adds a met5 landing 22 um long along the bar with four more via4
   cuts. The abstract's met5 obstruction covers the landings as drawn, so
