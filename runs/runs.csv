@@ -54,3 +54,11 @@ r26,usb3_video top trial (whole-outline met5),dadf75d,3,top trial,,,,,,0,86,,,,r
 r27,usb3_video_a1,75381db,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_eco_a1,75381db,3,release,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_100_a1,75381db,3,release,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r27_a1_timed_synthesis.rst
+r32,usb3_video,a2d58b0,3,signoff partial,,,,,,,,,,,r32_supply_grid.rst
+r32,usb3_video_100,a2d58b0,3,signoff partial,,,,,,,,,,,r32_supply_grid.rst
+r32,usb3_video,9f97769,3,signoff partial,,,,,,,0,,,,r32_supply_grid.rst
+r32,usb3_video_eco,9f97769,3,signoff partial,,,,,,,,,,,r32_supply_grid.rst
+r32,usb3_video_100,9f97769,3,signoff partial,,,,,,,0,,,,r32_supply_grid.rst
+r32,usb3_video top trial,9f97769,3,top trial,,,,,,0,0,,,,r32_supply_grid.rst
+r32,usb3_video_eco top trial,9f97769,3,top trial,,,,,,0,0,,,,r32_supply_grid.rst
+r32,usb3_video_100 top trial,9f97769,3,top trial,,,,,,0,0,,,,r32_supply_grid.rst
