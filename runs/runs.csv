@@ -85,3 +85,11 @@ r35,usb3_video_100,cd79170,3,final,0.600,0.00,,,0.083,,,,,,r35_clock_integrated.
 r35,usb3_video,b9dd734,3,final,0.639,0.00,3.003,4.519,0.102,,,,,,r35_clock_integrated.rst
 r35,usb3_video_100,b9dd734,3,final,0.671,0.00,4.492,4.586,0.080,,,,,,r35_clock_integrated.rst
 r35,usb3_video_eco,b9dd734,3,final,0.639,0.00,2.194,4.519,0.113,,,,,,r35_clock_integrated.rst
+r32,usb3_video,a2d58b0,3,signoff partial,,,,,,,,,,,r32_supply_grid.rst
+r32,usb3_video_100,a2d58b0,3,signoff partial,,,,,,,,,,,r32_supply_grid.rst
+r32,usb3_video,9f97769,3,signoff partial,,,,,,,0,,,,r32_supply_grid.rst
+r32,usb3_video_eco,9f97769,3,signoff partial,,,,,,,,,,,r32_supply_grid.rst
+r32,usb3_video_100,9f97769,3,signoff partial,,,,,,,0,,,,r32_supply_grid.rst
+r32,usb3_video top trial,9f97769,3,top trial,,,,,,0,0,,,,r32_supply_grid.rst
+r32,usb3_video_eco top trial,9f97769,3,top trial,,,,,,0,0,,,,r32_supply_grid.rst
+r32,usb3_video_100 top trial,9f97769,3,top trial,,,,,,0,0,,,,r32_supply_grid.rst
