@@ -148,14 +148,15 @@ current-density:
 	done; \
 	if [ -n "$$failed" ]; then echo "current density failed:$$failed"; exit 1; fi
 
-# A via4 cut over its limit, a rail over its limit and an unparsed line must each fail. The
-# stitched DEF has the final grid, so CI can run this.
+# A via4 cut over its limit, one over 80% of it, a rail over its limit and an unparsed line must
+# each fail. The stitched DEF has the final grid, so CI can run this.
 current-density-fails: $(STITCH_DB)
 	@mkdir -p $(BUILD)/tests
-	@for case in current_over_via4 current_over_rail current_unparsed; do \
+	@for case in current_over_via4 current_over_share current_over_rail current_unparsed; do \
 	    ! $(DENSITY_CHECK) $(STITCH_DEF) $(SRAM_LEF) tests/cases/$$case.csv VPWR > $(BUILD)/tests/$$case.log 2>&1 || exit 1; \
 	done
 	@grep -q "^FAIL current_density VPWR via4: 2.600 mA/cut" $(BUILD)/tests/current_over_via4.log
+	@grep -q "^FAIL current_density VPWR via4: 2.200 mA/cut of 2.49 (88.4%)" $(BUILD)/tests/current_over_share.log
 	@grep -q "^FAIL current_density VPWR met1: 3.125 mA/um" $(BUILD)/tests/current_over_rail.log
 	@grep -q "^FAIL current_density: .*unparsed line 2" $(BUILD)/tests/current_unparsed.log
-	@echo "PASS current_density_fails: a via4 cut and a rail over their limits and an unparsed line are rejected"
+	@echo "PASS current_density_fails: a via4 cut over its limit, one over 80% of it, a rail over its limit and an unparsed line are rejected"

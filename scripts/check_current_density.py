@@ -1,4 +1,5 @@
 import csv
+import os
 import re
 import sys
 from collections import defaultdict
@@ -197,15 +198,20 @@ def main():
     if elements == 0:
         fail(f"{csv_path}: no elements")
 
+    # Every element is held to a share of its limit, 80% unless MAX_SHARE says otherwise.
+    try:
+        max_share = float(os.environ.get("MAX_SHARE", "0.8"))
+    except ValueError:
+        fail(f"MAX_SHARE is no number: {os.environ['MAX_SHARE']}")
     failed = False
     for layer in sorted(worst, key=lambda name: ordered.index(name)):
         share, density, unit, (x, y) = worst[layer]
-        verdict = "PASS" if share <= 1.0 else "FAIL"
-        failed |= share > 1.0
+        verdict = "PASS" if share <= max_share else "FAIL"
+        failed |= share > max_share
         print(f"{verdict} current_density {net} {layer}: {density:.3f} {unit} of {limits[layer]} "
               f"({100 * share:.1f}%) at ({x / units:.2f}, {y / units:.2f}) um")
     print(f"FIGURE current_density {net}: {elements} elements, worst {max(v[0] for v in worst.values()) * 100:.1f}% "
-          f"of its limit on {max(worst, key=lambda name: worst[name][0])}")
+          f"of its limit on {max(worst, key=lambda name: worst[name][0])}, held to {100 * max_share:.0f}%")
     if failed:
         sys.exit(1)
 
