@@ -54,3 +54,7 @@ r26,usb3_video top trial (whole-outline met5),dadf75d,3,top trial,,,,,,0,86,,,,r
 r27,usb3_video_a1,75381db,3,release,1.406,0.00,,,0.044,0,0,32710,411746,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_eco_a1,75381db,3,release,0.654,0.00,,,0.043,0,0,32762,411879,48.7,r27_a1_timed_synthesis.rst
 r27,usb3_video_100_a1,75381db,3,release,0.729,0.00,,,0.067,0,0,34291,418459,48.8,r27_a1_timed_synthesis.rst
+r30,usb3_video,e9681ef,3,final,1.410,0.00,,,0.084,,,,,,r30_clock_tree.rst
+r30,usb3_video,e2d4cfa,3,signoff timing,1.362,0.00,,,0.091,,,,,,r30_clock_tree.rst
+r30,usb3_video_eco,e2d4cfa,3,signoff timing,1.362,0.00,,,0.098,,,,,,r30_clock_tree.rst
+r30,usb3_video_100,e2d4cfa,3,signoff timing,0.792,0.00,,,0.064,,,,,,r30_clock_tree.rst
