@@ -93,3 +93,7 @@ r32,usb3_video_100,9f97769,3,signoff partial,,,,,,,0,,,,r32_supply_grid.rst
 r32,usb3_video top trial,9f97769,3,top trial,,,,,,0,0,,,,r32_supply_grid.rst
 r32,usb3_video_eco top trial,9f97769,3,top trial,,,,,,0,0,,,,r32_supply_grid.rst
 r32,usb3_video_100 top trial,9f97769,3,top trial,,,,,,0,0,,,,r32_supply_grid.rst
+r30,usb3_video,e9681ef,3,final,1.410,0.00,,,0.084,,,,,,r30_clock_tree.rst
+r30,usb3_video,e2d4cfa,3,signoff timing,1.362,0.00,,,0.091,,,,,,r30_clock_tree.rst
+r30,usb3_video_eco,e2d4cfa,3,signoff timing,1.362,0.00,,,0.098,,,,,,r30_clock_tree.rst
+r30,usb3_video_100,e2d4cfa,3,signoff timing,0.792,0.00,,,0.064,,,,,,r30_clock_tree.rst
