@@ -323,12 +323,14 @@ spread).
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-Each SRAM clock pin gets a ``clkbuf_4`` of its own just outside its macro,
+In releases 1.x each SRAM clock pin got a ``clkbuf_4`` of its own just outside its macro,
 hung on its region's tap before the tree is built. With the tree standing,
 each of these buffers is placed, sized and fed either from where the builder
 hung it or from the tap, whichever brings its pin nearest the registers' mean
 arrival with an edge of at most 0.15 ns. A pin left on a shared leaf had a
 0.32 ns edge and came 0.1 ns after every register.
+In B0 the SRAM's own clock gate takes that buffer's place, chosen the same
+way (Revision B0, Clock tree).
 
 Results
 ~~~~~~~
