@@ -1046,6 +1046,12 @@ Skew is held to 0.25 ns. The tree is built so (r30):
   registers, and each SRAM gate 6 um west of its macro, level with
   ``clk0``. After the tree, each SRAM gate is sized and fed from the net of
   its tap's tree that brings ``clk0`` nearest the registers' mean arrival.
+* A builder buffer hung on a leaf net, or behind a leaf buffer that only
+  passes the edge on, whose clock pins stray more than 75 ps from the core
+  mean is then re-fed and resized on its own branch back to the tap, or its
+  registers are joined to the feeding net, whichever leaves the least core
+  skew (r35). A weak buffer at the head of a long, sparse branch is where
+  the placement estimate and the routed wire part most.
 
 Pins
 ~~~~
