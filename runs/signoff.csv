@@ -4,31 +4,31 @@ usb3_video,bench_packet_link_cycles,131
 usb3_video,cell_area_um2,411746
 usb3_video,core_area_um2,5.63544e+06
 usb3_video,die_area_um2,5.79909e+06
-usb3_video,excepted_endpoints,2036
+usb3_video,excepted_endpoints,2040
 usb3_video,exceptions,56
-usb3_video,hold_slack_ns,0.043734
+usb3_video,hold_slack_ns,0.058157
 usb3_video,max_delays_ns,88.658
 usb3_video,period_ns,12.658
-usb3_video,power_mw,95.3159
-usb3_video,setup_slack_ns,1.40599
+usb3_video,power_mw,80.0468
+usb3_video,setup_slack_ns,0.867094
 usb3_video,synth_cells,22894
 usb3_video,timed_endpoints,37788
-usb3_video,wire_length_um,2.53003e+06
+usb3_video,wire_length_um,2.68271e+06
 usb3_video_100,bench_cycles,7550
 usb3_video_100,bench_packet_link_cycles,131
 usb3_video_100,cell_area_um2,418459
 usb3_video_100,core_area_um2,5.63544e+06
 usb3_video_100,die_area_um2,5.79909e+06
-usb3_video_100,excepted_endpoints,2036
+usb3_video_100,excepted_endpoints,2040
 usb3_video_100,exceptions,56
-usb3_video_100,hold_slack_ns,0.066853
+usb3_video_100,hold_slack_ns,0.072047
 usb3_video_100,max_delays_ns,86
 usb3_video_100,period_ns,10
-usb3_video_100,power_mw,105.451
-usb3_video_100,setup_slack_ns,0.729506
+usb3_video_100,power_mw,81.6238
+usb3_video_100,setup_slack_ns,0.619379
 usb3_video_100,synth_cells,23617
 usb3_video_100,timed_endpoints,37822
-usb3_video_100,wire_length_um,2.54393e+06
+usb3_video_100,wire_length_um,2.64696e+06
 usb3_video_100_a1,bench_cycles,7550
 usb3_video_100_a1,bench_packet_link_cycles,131
 usb3_video_100_a1,cell_area_um2,418459
@@ -64,17 +64,17 @@ usb3_video_eco,bench_packet_link_cycles,131
 usb3_video_eco,cell_area_um2,411879
 usb3_video_eco,core_area_um2,5.63544e+06
 usb3_video_eco,die_area_um2,5.79909e+06
-usb3_video_eco,eco_changed_cells,2
-usb3_video_eco,excepted_endpoints,2036
+usb3_video_eco,eco_changed_cells,1
+usb3_video_eco,excepted_endpoints,2040
 usb3_video_eco,exceptions,56
-usb3_video_eco,hold_slack_ns,0.043734
+usb3_video_eco,hold_slack_ns,0.093782
 usb3_video_eco,max_delays_ns,88.658
 usb3_video_eco,period_ns,12.658
-usb3_video_eco,power_mw,95.3164
-usb3_video_eco,setup_slack_ns,0.654815
+usb3_video_eco,power_mw,80.0479
+usb3_video_eco,setup_slack_ns,0.867094
 usb3_video_eco,synth_cells,22894
 usb3_video_eco,timed_endpoints,37788
-usb3_video_eco,wire_length_um,2.54323e+06
+usb3_video_eco,wire_length_um,2.69734e+06
 usb3_video_eco_a1,bench_cycles,6102
 usb3_video_eco_a1,bench_packet_link_cycles,131
 usb3_video_eco_a1,cell_area_um2,411879
