@@ -111,6 +111,7 @@ signoff: final handoff
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) $(GRADE_VARS) own-checks || failed="$$failed grade-own-checks"; \
 	$(MAKE) current-density current-density-fails || failed="$$failed current-density"; \
+	$(MAKE) top-trials top-trial-fails || failed="$$failed top-trial"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc

@@ -97,3 +97,6 @@ r30,usb3_video,e9681ef,3,final,1.410,0.00,,,0.084,,,,,,r30_clock_tree.rst
 r30,usb3_video,e2d4cfa,3,signoff timing,1.362,0.00,,,0.091,,,,,,r30_clock_tree.rst
 r30,usb3_video_eco,e2d4cfa,3,signoff timing,1.362,0.00,,,0.098,,,,,,r30_clock_tree.rst
 r30,usb3_video_100,e2d4cfa,3,signoff timing,0.792,0.00,,,0.064,,,,,,r30_clock_tree.rst
+r36,usb3_video,d5a33d7,3,signoff,0.867,0.00,,,0.058,0,0,32790,411420,48.7,r36_b0_integration.rst
+r36,usb3_video_eco,d5a33d7,3,signoff eco,0.867,0.00,,,0.094,0,0,32790,411418,48.7,r36_b0_integration.rst
+r36,usb3_video_100,d5a33d7,3,signoff,0.619,0.00,,,0.072,0,0,34077,418650,48.8,r36_b0_integration.rst
