@@ -1105,7 +1105,7 @@ alone on each released layout (*Ports, packets and registers*, Reset
 events). The register ``link_was_in_reset`` holds the previous STATUS[1], its
 event is ORed into IRQ_STATUS[3]'s next state, and the read data's bits 0
 and 1 take the ID's new low bits. The fix is a flow of four stages on the
-routed A0 database (``make a1-base``, ``a1-eco``, ``a1-grade``):
+routed A0 database (``make a1-base``, ``a1-eco``, ``a1-grade`` at release 1.3):
 
 * ``flow/a1_patch.tcl`` finds its taps by query. Registers are found by
   their RTL names. The ID decode, the upper ID bits' load term, the STATUS
