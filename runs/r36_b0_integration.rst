@@ -73,26 +73,26 @@ changed-cell figure.
 Figures
 -------
 
-=========================================  ===========  ===========  ===========  ===============================
-figure                                     base         ECO          grade        A0 in r24 (base, ECO, grade)
-=========================================  ===========  ===========  ===========  ===============================
-setup slack, worst of every mode           +0.867 ns    +0.867 ns    +0.619 ns    +1.406, +0.655, +0.730 ns
-hold slack                                 +0.058 ns    +0.094 ns    +0.072 ns    +0.044, +0.044, +0.067 ns
-power                                      80.05 mW     80.05 mW     81.62 mW     95.32, 95.32, 105.45 mW
-clock network                              8.91 mW      8.91 mW      9.49 mW      10.86, 10.86, 13.98 mW
-sequential                                 9.65 mW      9.65 mW      10.60 mW     12.85, 12.85, 14.64 mW
-macros, 48 mW of them fixed                54.02 mW     54.02 mW     54.16 mW     65.61, 65.61, 70.25 mW
-core clock at ss, own report               2.397-2.622  the base's   2.582-2.773  3.326-3.492, frozen,
-                                           ns, 0.225    tree         ns, 0.190    3.561-3.741 ns
-worst supply element, own check            51.9%        51.9%        52.2%        87.6%, 87.6%, 95.7%
-static IR drop                             0.569%       0.569%       0.586%       0.715%, 0.715%, 0.788%
-synthesized cells                          22,658       22,658       23,243       22,894, 22,894, 23,617
-placed cells                               32,790       32,790       34,077       32,710, 32,762, 34,291
-mutants, control mutants                   26/30, 18/20 26/30, 18/20 27/30, 18/20 26/30, 18/20
-coverage, lines and branches               99.06%,      99.06%,      99.06%,      99.04%, 97.48%
-                                           97.49%       97.49%       97.49%
-bench time                                 54.2 s       39.3 s       37.8 s       40.4 to 45.1 s
-=========================================  ===========  ===========  ===========  ===============================
+=========================================  ==============  ==============  ==============  ===============================
+figure                                     base            ECO             grade           A0 in r24 (base, ECO, grade)
+=========================================  ==============  ==============  ==============  ===============================
+setup slack, worst of every mode           +0.867 ns       +0.867 ns       +0.619 ns       +1.406, +0.655, +0.730 ns
+hold slack                                 +0.058 ns       +0.094 ns       +0.072 ns       +0.044, +0.044, +0.067 ns
+power                                      80.05 mW        80.05 mW        81.62 mW        95.32, 95.32, 105.45 mW
+clock network                              8.91 mW         8.91 mW         9.49 mW         10.86, 10.86, 13.98 mW
+sequential                                 9.65 mW         9.65 mW         10.60 mW        12.85, 12.85, 14.64 mW
+macros, 48 mW of them fixed                54.02 mW        54.02 mW        54.16 mW        65.61, 65.61, 70.25 mW
+core clock at ss, own report               2.397-2.622     the base's      2.582-2.773     3.326-3.492, frozen,
+                                           ns, 0.225       tree            ns, 0.190       3.561-3.741 ns
+worst supply element, own check            51.9%           51.9%           52.2%           87.6%, 87.6%, 95.7%
+static IR drop                             0.569%          0.569%          0.586%          0.715%, 0.715%, 0.788%
+synthesized cells                          22,658          22,658          23,243          22,894, 22,894, 23,617
+placed cells                               32,790          32,790          34,077          32,710, 32,762, 34,291
+mutants, control mutants                   26/30, 18/20    26/30, 18/20    27/30, 18/20    26/30, 18/20
+coverage, lines and branches               99.06%,         99.06%,         99.06%,         99.04%, 97.48%
+                                           97.49%          97.49%          97.49%
+bench time                                 54.2 s          39.3 s          37.8 s          40.4 to 45.1 s
+=========================================  ==============  ==============  ==============  ===============================
 
 The worst supply element of every level is a via4 cut on VGND at
 (4013.57, 984.64) um, the middle of bank 3's north SRAM ring bar, as before
