@@ -66,12 +66,13 @@ endpoints and the ECO's changed cells). The figures were then renewed with
 ``--only frozen,goals --record`` on the ECO revision, and the file is
 committed. The grade's whole run came after its figures were renewed, so
 its record check passed. On the same layouts, at commit 1c8eaf4 with the
-renewed file, release runs of the base and the ECO revision then ended::
+renewed file, release runs of the three levels then ended::
 
     SIGNOFF PASS usb3_video: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS usb3_video_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS usb3_video_100: 31 passed; not applicable: frozen, levels, faults
 
-in 1,486 and 1,225 s. The ECO's ``--only frozen,goals`` run ended in an error of its goals
+in 1,486, 1,225 and 1,317 s. The ECO's ``--only frozen,goals`` run ended in an error of its goals
 group, whose other goals need figures of checks left out, and wrote the
 changed-cell figure.
 
