@@ -185,7 +185,8 @@ one for each revision: ``handoff/usb3_video.pins.csv`` for the base and
 ``handoff/usb3_video_eco.pins.csv`` for the ECO revision. Both are written
 by ``scripts/pin_table.tcl`` from the rules below and the frozen outline
 (a die of 4,816.20 by 1,204.08 um). The floorplan places every pin from the
-base table, and the ECO places the ``pix_`` pins from its own. The hand-off
+base table, and the ECO places the ``pix_`` pins from its own. The 100 MHz
+grade has the base's pins and uses the base table. The hand-off
 reads the table back from the routed DEF, and sign-off compares it with the
 committed one byte for byte.
 
