@@ -100,3 +100,6 @@ r30,usb3_video_100,e2d4cfa,3,signoff timing,0.792,0.00,,,0.064,,,,,,r30_clock_tr
 r36,usb3_video,d5a33d7,3,signoff,0.867,0.00,,,0.058,0,0,32790,411420,48.7,r36_b0_integration.rst
 r36,usb3_video_eco,d5a33d7,3,signoff eco,0.867,0.00,,,0.094,0,0,32790,411418,48.7,r36_b0_integration.rst
 r36,usb3_video_100,d5a33d7,3,signoff,0.619,0.00,,,0.072,0,0,34077,418650,48.8,r36_b0_integration.rst
+r37,usb3_video,75de765,3,release,0.867,0.00,,,0.058,0,0,32790,411420,48.7,r37_release.rst
+r37,usb3_video_eco,75de765,3,release,0.867,0.00,,,0.094,0,0,32790,411418,48.7,r37_release.rst
+r37,usb3_video_100,75de765,3,release,0.619,0.00,,,0.072,0,0,34077,418650,48.8,r37_release.rst
