@@ -97,10 +97,14 @@ at its start, one probe compilation beside it, and rose to 9.4 with CI's
 own parallel steps. The function checks (553 s) set the total, and the
 grade's bench build within them took 402 s.
 
+A second clean clone, of 63d6f9a (this record), ran with nothing else on
+the machine (load 0.26 at its start, 6.6 at its end from its own steps) and
+passed in 679 s: function checks 679 s, the grade's bench 511 s. The
+machine alone was slower than with a probe beside it, so the spread of
+these figures comes from the host and not from the load that CI can see.
+
 Not run
 -------
 
-- CI with the machine wholly to itself. Each run so far had at least one
-  other process beside it.
 - A top route longer than 156.4 um to an input pin. One diode a pin fails
   at 312.8 um (r36), and the integration notes give the bound.
