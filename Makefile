@@ -9,6 +9,9 @@ BUILD       ?= build
 DESIGN_FILE ?= design.json
 VIEW_NAME   ?= $(DESIGN_TOP)
 
+# The outline (base or compact) sets the floorplan's utilization, aspect and regions.
+OUTLINE     ?= base
+
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 
@@ -33,7 +36,7 @@ SRAM_GDS     := $(KIT_DIR)/sky130_sram_macros/gds/$(SRAM).gds
 # about twice as slow as a scan flop behind a multiplexer) and flops with both set and clear.
 DONT_USE_CELLS := sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__sdfbb*
 
-export DESIGN_FILE DESIGN_TOP NUM_STREAMS THREADS PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM SRAM_LEF SRAM_LIB DONT_USE_CELLS
+export DESIGN_FILE DESIGN_TOP OUTLINE NUM_STREAMS THREADS PDK_ROOT PLATFORM_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SRAM SRAM_LEF SRAM_LIB DONT_USE_CELLS
 
 # STAGES
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
@@ -54,7 +57,7 @@ FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
 .PHONY: pin-tables views synth floorplan scan grid gpl spares place cts diodes grt route final handoff handoff-commit feed-points picture check-place \
-        check-floorplan-fails check-spares check-spares-fails spare-table clock-report clock-report-fails equiv clean-flow
+        check-floorplan-fails check-floorplan-compact-fails check-spares check-spares-fails spare-table clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
 # A change of NUM_STREAMS on the command line reruns synthesis through this stamp.
@@ -84,14 +87,18 @@ $(SRAM_LEF) $(SRAM_LIB) &: flow/sram_views.tcl $(SRAM_KIT_LEF) $(SRAM_KIT_LIB)
 include tools/tools.mk
 
 # PIN TABLES
-# The committed tables for the top level, base and ECO revision, written from the ordering
-# rules. The floorplan places every pin from the base table.
-PIN_TABLE     := handoff/$(DESIGN_TOP).pins.csv
-ECO_PIN_TABLE := handoff/$(DESIGN_TOP)_eco.pins.csv
+# The committed tables for the top level, base, ECO revision and compact derivative, written
+# from the ordering rules. The floorplan places every pin from the level's table, which for
+# the base and its speed grade is the base table.
+PIN_TABLE         ?= handoff/$(DESIGN_TOP).pins.csv
+ECO_PIN_TABLE     := handoff/$(DESIGN_TOP)_eco.pins.csv
+COMPACT_PIN_TABLE := handoff/$(DESIGN_TOP)_compact.pins.csv
+export PIN_TABLE
 
 pin-tables:
-	tclsh scripts/pin_table.tcl base $(PIN_TABLE)
+	tclsh scripts/pin_table.tcl base handoff/$(DESIGN_TOP).pins.csv
 	tclsh scripts/pin_table.tcl eco $(ECO_PIN_TABLE)
+	tclsh scripts/pin_table.tcl compact $(COMPACT_PIN_TABLE)
 
 # Each layout stage reads the database of the stage before it and writes its own.
 $(FLOORPLAN_DB): flow/floorplan.tcl flow/load.tcl flow/place_pin_table.tcl $(PIN_TABLE) $(SYNTH_NETLIST) $(SDC_FILES) $(SRAM_LEF) $(SRAM_LIB)
@@ -190,10 +197,13 @@ handoff-commit: $(HANDOFF)/$(VIEW_NAME).lef $(foreach corner,$(CORNER_NAMES),$(H
 	@mkdir -p handoff && cp $^ handoff/
 
 # FEED POINTS
-# The top level joins the met5 straps at their ends. The three levels share one grid, so the
-# sources that every sign-off configuration includes are read from the base's final DEF.
+# The top level joins the met5 straps at their ends. The base, its ECO revision and its grade
+# share one grid, so the sources that their sign-off configurations include are read from the
+# base's final DEF. The compact derivative's straps are shorter, and its sources are its own.
+FEED_POINTS ?= signoff/feed_points.toml
+
 feed-points: scripts/feed_points.tcl $(FINAL_DB)
-	tclsh scripts/feed_points.tcl $(FINAL_DEF) signoff/feed_points.toml
+	tclsh scripts/feed_points.tcl $(FINAL_DEF) $(FEED_POINTS)
 
 # PICTURE
 # OpenROAD cannot read the layout tool's database, so pictures and checks read the DEF.
@@ -244,6 +254,16 @@ check-floorplan-fails:
 	@! CHECK_DEF=tests/cases/pixel_pin_on_north_edge.def CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/pixel_pin_on_north_edge.log 2>&1
 	@grep -E "^FAIL pins: .*pix_tdata\[0\] on the north edge" $(BUILD)/tests/pixel_pin_on_north_edge.log
 
+# The derivative's outline sized by the base's rule, a 3:1 die at 432 rows, with its macros and
+# some of its pins but no cells, must be rejected on its utilization and its aspect.
+check-floorplan-compact-fails:
+	@mkdir -p $(BUILD)/tests
+	@! OUTLINE=compact CHECK_DEF=tests/cases/compact_fixed_aspect.def CHECK_STAGE=floorplan $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(BUILD)/tests/compact_fixed_aspect.log 2>&1
+	@grep -q -E "^FAIL utilization: .*utilization 52.4% at the start" $(BUILD)/tests/compact_fixed_aspect.log
+	@grep -q -E "^FAIL outline: .*core 3698.9 x 1175.0 um is 3.15:1" $(BUILD)/tests/compact_fixed_aspect.log
+	@echo "PASS check_floorplan_compact_fails: the derivative at 432 rows without its cells is rejected on utilization and aspect"
+
 # Spare cells of a layout against the list that the spare stage wrote: kinds, ties, chains, the
 # distance from logic to the nearest cluster and from the register block's fabric registers to
 # the nearest fabric spare flop.
@@ -286,6 +306,16 @@ GRADE_VARS  := BUILD=$(GRADE_BUILD) DESIGN_FILE=designs/usb3_video_100.json VIEW
 
 grade-%:
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+# COMPACT DERIVATIVE
+# The base revision's function on a strip of about 3:1 at 60% starting utilization, with its
+# own outline, pin table and feed points: make compact-TARGET runs TARGET for it.
+COMPACT_BUILD := build/compact
+COMPACT_VARS  := BUILD=$(COMPACT_BUILD) DESIGN_FILE=designs/usb3_video_compact.json VIEW_NAME=usb3_video_compact \
+    OUTLINE=compact PIN_TABLE=$(COMPACT_PIN_TABLE) FEED_POINTS=signoff/feed_points_compact.toml
+
+compact-%:
+	$(MAKE) --no-print-directory $(COMPACT_VARS) $*
 
 include signoff.mk
 include eco.mk

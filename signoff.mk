@@ -2,6 +2,7 @@
 SIGNOFF_CONFIG := signoff/usb3_video.toml
 GRADE_CONFIG   := signoff/usb3_video_100.toml
 ECO_SIGNOFF_CONFIG := signoff/usb3_video_eco.toml
+COMPACT_CONFIG := signoff/usb3_video_compact.toml
 FINAL_NETLIST  := $(BUILD)/final/$(DESIGN_TOP).v
 OWN_CHECKS     := $(BUILD)/own_checks
 
@@ -29,7 +30,8 @@ CI_LANES          := 3
 CI_TIMES          := $(BUILD)/ci/times.txt
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 CI_BENCH_CHECKS   := lock,design,bench
-CI_STEPS          := function grade-bench layout checks equiv early eco-early top-trial grade-layout grade-spares grade-early
+CI_STEPS          := function grade-bench layout checks equiv early eco-early top-trial grade-layout grade-spares grade-early \
+                     compact-layout compact-checks compact-early
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -96,31 +98,48 @@ ci-grade-spares: ci-grade-layout
 ci-grade-early: ci-grade-layout
 	$(call ci_step,grade-early,signoff run $(GRADE_CONFIG) -j $(THREADS) --early $(GRADE_BUILD)/stitch/$(DESIGN_TOP).def --out $(GRADE_BUILD)/signoff/early)
 
-# The base revision, its ECO revision and the 100 MHz grade from their sources to GDS and
-# hand-off views, each judged by a whole release run of sign-off, one at a time, then the
-# project's own checks of each. Every step runs even when one before it fails, and the target
-# fails if any did.
+# COMPACT DERIVATIVE
+# Its layout through scan stitching, its floorplan, scan and pin table check, its spares and its
+# early check on the stitched DEF. The top-level trial of its abstract runs with the others.
+ci-compact-layout: views
+	$(call ci_step,compact-layout,$(MAKE) --no-print-directory $(COMPACT_VARS) gpl)
+
+ci-compact-checks: ci-compact-layout
+	$(call ci_step,compact-checks,$(MAKE) --no-print-directory $(COMPACT_VARS) check-place check-spares check-floorplan-compact-fails)
+
+ci-compact-early: ci-compact-layout
+	$(call ci_step,compact-early,signoff run $(COMPACT_CONFIG) -j $(THREADS) --early $(COMPACT_BUILD)/stitch/$(DESIGN_TOP).def --out $(COMPACT_BUILD)/signoff/early)
+
+# The base revision, its ECO revision, the 100 MHz grade and the compact derivative from their
+# sources to GDS and hand-off views, each judged by a whole release run of sign-off, one at a
+# time, then the project's own checks of each. Every step runs even when one before it fails,
+# and the target fails if any did.
 signoff: final handoff
 	$(MAKE) eco-final eco-handoff
 	$(MAKE) $(GRADE_VARS) final handoff
+	$(MAKE) $(COMPACT_VARS) final handoff
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --release || failed="$$failed base"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --release || failed="$$failed eco"; \
 	signoff run $(GRADE_CONFIG) --release || failed="$$failed grade"; \
+	signoff run $(COMPACT_CONFIG) --release || failed="$$failed compact"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) $(GRADE_VARS) own-checks || failed="$$failed grade-own-checks"; \
+	$(MAKE) $(COMPACT_VARS) own-checks || failed="$$failed compact-own-checks"; \
 	$(MAKE) current-density current-density-fails || failed="$$failed current-density"; \
 	$(MAKE) top-trials top-trial-fails || failed="$$failed top-trial"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
+# The ACK-to-header figure belongs to the RTL and the core period, which the compact derivative
+# shares with the base, so it is measured for the base and the grade only.
 own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
 	@mkdir -p $(OWN_CHECKS)
 	@failed=""; \
 	BUILD=$(BUILD) scripts/scan_shift.sh $(FINAL_NETLIST) > $(OWN_CHECKS)/scan_shift.log 2>&1 || failed="$$failed scan_shift"; \
 	BUILD=$(BUILD) scripts/reset_check.sh $(FINAL_NETLIST) > $(OWN_CHECKS)/reset_check.log 2>&1 || failed="$$failed reset_check"; \
 	$(MAKE) --no-print-directory clock-report > $(OWN_CHECKS)/clock_report.log 2>&1 || failed="$$failed clock_report"; \
-	TB_BUILD=$(BUILD)/tb scripts/ack_to_header.sh > $(OWN_CHECKS)/ack_to_header.log 2>&1 || failed="$$failed ack_to_header_cycles"; \
+	[ "$(OUTLINE)" = compact ] || TB_BUILD=$(BUILD)/tb scripts/ack_to_header.sh > $(OWN_CHECKS)/ack_to_header.log 2>&1 || failed="$$failed ack_to_header_cycles"; \
 	tclsh scripts/check_port_budgets.tcl $(HANDOFF)/$(VIEW_NAME).func.sdc base $(DESIGN_FILE) > $(OWN_CHECKS)/port_budgets.log 2>&1 || failed="$$failed port_budgets"; \
 	CHECK_DEF=$(FINAL_DEF) CHECK_STAGE=placed $(OPENROAD) scripts/check_floorplan.tcl > $(OWN_CHECKS)/floorplan.log 2>&1 || failed="$$failed floorplan"; \
 	CHECK_DEF=$(FINAL_DEF) SPARE_LIST=$(SPARE_LIST) $(SPARE_CHECK) > $(OWN_CHECKS)/spares.log 2>&1 || failed="$$failed spares"; \
@@ -133,7 +152,8 @@ own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
 # after sign-off. Pairs of sign-off name and the final DEF that the run judged.
 DENSITY_LEVELS := usb3_video:$(BUILD)/final/$(DESIGN_TOP).def \
     usb3_video_eco:$(BUILD)/eco/final/usb3_video_eco.def \
-    usb3_video_100:$(GRADE_BUILD)/final/$(DESIGN_TOP).def
+    usb3_video_100:$(GRADE_BUILD)/final/$(DESIGN_TOP).def \
+    usb3_video_compact:$(COMPACT_BUILD)/final/$(DESIGN_TOP).def
 DENSITY_CHECK := python3 scripts/check_current_density.py $(TECH_LEF)
 
 current-density:

@@ -7,7 +7,7 @@
 TRIAL_LEF      ?= handoff/$(VIEW_NAME).lef
 TRIAL_DIR      ?= $(BUILD)/top_trial
 TRIAL_THREADS  := 4
-TRIAL_LEVELS   := usb3_video usb3_video_eco usb3_video_100
+TRIAL_LEVELS   := usb3_video usb3_video_eco usb3_video_100 usb3_video_compact
 TRIAL_BAD_LEF  := tests/cases/usb3_video_met5_whole_outline.lef
 TRIAL_BAD_DIR  := $(BUILD)/tests/top_trial_met5_whole_outline
 

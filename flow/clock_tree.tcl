@@ -161,7 +161,11 @@ dict for {name location} $sram_gates {
 # builder's skew bound from the core mean is tried in each size on each net of its own polarity
 # back to its tap, and the registers of a leaf are also tried on its feeding net. The choice
 # with the least core skew is kept, the branch's own distance from the mean deciding within
-# 2 ps, as long as no clock pin edge of the branch or its feeding net exceeds 0.15 ns.
+# 2 ps, as long as no clock pin edge of the branch or its feeding net exceeds 0.15 ns. The
+# compact derivative allows the built branch's own edge, to within 1 ps, where that is slower.
+# There a leaf edge of 0.186 ns below a buf_2 barred every size of that buf_2 and left 24
+# registers 0.2 ns late. The released levels keep the fixed limit, which gives their layouts
+# as released.
 set core_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)" *] -filter "name == clk0"]
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -270,7 +274,8 @@ foreach name $chained {
         } else {
             replace_cell $cell $master
         }
-        if {$slew > 0.15 && $best ne ""} continue
+        if {$best eq ""} { set edge_limit [expr {$::env(OUTLINE) eq "compact" ? max(0.15, $slew + 0.001) : 0.15}] }
+        if {$slew > $edge_limit && $best ne ""} continue
         if {$best eq "" || $skew < $best_skew - 0.002 || ($skew < $best_skew + 0.002 && $error < $best_error)} {
             set best $choice
             set best_skew $skew

@@ -32,13 +32,15 @@ if {[llength $macros] != 8} {
 }
 
 # OUTLINE
-# Cells and macros fill 46% of the core, and the die is four times as wide as it is high. Both
-# macro rows sit flush with a core edge, and a macro routes best with its top edge 0.8 um above
-# a multiple of 6.9 um. Rows lie on the die's 2.72 um grid, so the bottom margin grows from
-# 10 um to the first row line that puts the south row's top edge there. The row count is then
-# picked near the height that the area asks for, so that the north row's top edge (the core's)
-# lands there too.
-set utilization 0.46
+# The base fills 46% of the core on a die four times as wide as it is high. The compact
+# derivative fills 60% on a core of about 3:1. Both macro rows sit flush with a core edge, and
+# a macro routes best with its top edge 0.8 um above a multiple of 6.9 um. Rows lie on the
+# die's 2.72 um grid, so the bottom margin grows from 10 um to the first row line that puts
+# the south row's top edge there. The north row's top edge (the core's) must land there too,
+# which allows only some row counts: the base takes the allowed count nearest the height that
+# its area asks for, and the derivative the allowed count whose core comes nearest 3:1 at 60%.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+set utilization [dict get {base 0.46 compact 0.60} $outline]
 set margin      10.0
 set site_width  0.46
 set row_height  2.72
@@ -59,22 +61,40 @@ while {[grid_offset [expr {$core_bottom + $sram_height}]] > 0.15} {
     set core_bottom [expr {$core_bottom + $row_height}]
 }
 
-# With core height h and width w = 4 (h + bottom + top margin) - 2 side margins, w h is the area.
-set linear      [expr {4.0 * ($core_bottom + $margin) - 2.0 * $core_left}]
-set core_height [expr {(-$linear + sqrt($linear * $linear + 16.0 * $core_area)) / 8.0}]
-set target_rows [expr {round($core_height / $row_height)}]
-set rows $target_rows
-foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
-    set candidate [expr {$target_rows + $step}]
-    if {[grid_offset [expr {$core_bottom + $candidate * $row_height}]] < 0.45} {
-        set rows $candidate
-        break
+if {$outline eq "base"} {
+    # With core height h and width w = 4 (h + bottom + top margin) - 2 side margins, w h is the area.
+    set linear      [expr {4.0 * ($core_bottom + $margin) - 2.0 * $core_left}]
+    set core_height [expr {(-$linear + sqrt($linear * $linear + 16.0 * $core_area)) / 8.0}]
+    set target_rows [expr {round($core_height / $row_height)}]
+    set rows $target_rows
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
+        set candidate [expr {$target_rows + $step}]
+        if {[grid_offset [expr {$core_bottom + $candidate * $row_height}]] < 0.45} {
+            set rows $candidate
+            break
+        }
     }
+    set core_height [expr {$rows * $row_height}]
+    set core_top    [expr {$core_bottom + $core_height}]
+    set die_height  [expr {$core_top + $margin}]
+    set sites       [expr {round((4.0 * $die_height - 2.0 * $core_left) / $site_width)}]
+} else {
+    set target_rows [expr {round(sqrt($core_area / 3.0) / $row_height)}]
+    set rows ""
+    for {set candidate [expr {$target_rows - 40}]} {$candidate <= $target_rows + 40} {incr candidate} {
+        if {[grid_offset [expr {$core_bottom + $candidate * $row_height}]] >= 0.45} continue
+        set height [expr {$candidate * $row_height}]
+        set aspect [expr {$core_area / $height / $height}]
+        if {$rows eq "" || abs($aspect - 3.0) < $best} {
+            set rows $candidate
+            set best [expr {abs($aspect - 3.0)}]
+        }
+    }
+    set core_height [expr {$rows * $row_height}]
+    set core_top    [expr {$core_bottom + $core_height}]
+    set die_height  [expr {$core_top + $margin}]
+    set sites       [expr {round($core_area / $core_height / $site_width)}]
 }
-set core_height [expr {$rows * $row_height}]
-set core_top    [expr {$core_bottom + $core_height}]
-set die_height  [expr {$core_top + $margin}]
-set sites       [expr {round((4.0 * $die_height - 2.0 * $core_left) / $site_width)}]
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $core_left}]
 
@@ -89,11 +109,16 @@ puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, di
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # REGIONS
-# West fifth of the die for the pixel input and line writer, four bank columns in the middle,
-# and the rest in the east. Each column leaves a gap west of its macros for their left-edge pins.
+# The base keeps the west fifth of the die for the pixel input and line writer, the derivative
+# about 110 um of the core. Four bank columns follow, and the rest is the east region. Each
+# column leaves a gap west of its macros for their left-edge pins.
 proc snap {x} { return [expr {round($x / 0.46) * 0.46}] }
 
-set west_end     [snap [expr {$die_width / 5.0}]]
+if {$outline eq "base"} {
+    set west_end [snap [expr {$die_width / 5.0}]]
+} else {
+    set west_end [snap [expr {$core_left + 110.0}]]
+}
 set column_gap   [snap 80.0]
 set column_pitch [expr {$column_gap + [snap $sram_width]}]
 
@@ -134,12 +159,15 @@ for {set bank 0} {$bank < 4} {incr bank} {
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x 2 -halo_width_y 2
 
 # PINS
-# Every signal pin goes where the committed pin table for the top level puts it. The table is
-# written for the frozen outline, so the die must not have moved.
-if {abs($die_width - 4816.20) > 0.005 || abs($die_height - 1204.08) > 0.005} {
-    error [format "floorplan: die %.2f x %.2f um differs from the pin table's 4816.20 x 1204.08 um" $die_width $die_height]
+# Every signal pin goes where the level's committed pin table for the top level puts it. The
+# table is written for the frozen outline, so the die must not have moved.
+set pin_table [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "handoff/usb3_video.pins.csv"}]
+lassign [dict get {base {4816.20 1204.08} compact {3611.00 1239.44}} $outline] table_width table_height
+if {abs($die_width - $table_width) > 0.005 || abs($die_height - $table_height) > 0.005} {
+    error [format "floorplan: die %.2f x %.2f um differs from the pin table's %.2f x %.2f um" \
+        $die_width $die_height $table_width $table_height]
 }
 source flow/place_pin_table.tcl
-puts "FLOORPLAN [place_pins_from_table handoff/usb3_video.pins.csv] pins placed from handoff/usb3_video.pins.csv"
+puts "FLOORPLAN [place_pins_from_table $pin_table] pins placed from $pin_table"
 
 save_stage

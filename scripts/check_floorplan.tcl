@@ -30,28 +30,51 @@ set die_width  [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 lassign [core_box $block] core_x0 core_y0 core_x1 core_y1
 
+# The compact derivative has its own utilization, aspect and west region.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+if {$outline eq "compact"} {
+    set utilization_range {59.5 60.5}
+} else {
+    set utilization_range {44.0 48.0}
+}
+
 # UTILIZATION AT THE START
-# Cells and macros over the core, as the floorplan leaves them, must be near 46%.
+# Cells and macros over the core, as the floorplan leaves them, must be near 46% in the base
+# and within 0.5% of 60% in the derivative. Each flop counts at the size of the scan twin that
+# replaces it after the floorplan, as in the floorplan's own sizing.
 if {$stage eq "floorplan"} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] eq "CORE_WELLTAP"} continue
+        if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} [$master getName] -> kind]} {
+            set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$kind]
+            if {$twin ne "NULL"} { set master $twin }
+        }
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     set utilization [expr {100.0 * $area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
     set problems {}
-    if {$utilization < 44.0 || $utilization > 48.0} {
+    lassign $utilization_range lowest highest
+    if {$utilization < $lowest || $utilization > $highest} {
         lappend problems [format "utilization %.1f%% at the start" $utilization]
     }
     verdict utilization $problems [format "%.1f%% of the core at the start" $utilization]
 }
 
 # OUTLINE
+# The base's die is 4:1, the derivative's core about 3:1.
 set problems {}
-set aspect [expr {$die_width / $die_height}]
-if {abs($aspect - 4.0) > 0.05} {
-    lappend problems [format "die %.1f x %.1f um is %.2f:1" $die_width $die_height $aspect]
+if {$outline eq "compact"} {
+    set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+    if {abs($aspect - 3.0) > 0.05} {
+        lappend problems [format "core %.1f x %.1f um is %.2f:1" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $aspect]
+    }
+} else {
+    set aspect [expr {$die_width / $die_height}]
+    if {abs($aspect - 4.0) > 0.05} {
+        lappend problems [format "die %.1f x %.1f um is %.2f:1" $die_width $die_height $aspect]
+    }
 }
 foreach margin [list $core_x0 $core_y0 [expr {$die_width - $core_x1}] [expr {$die_height - $core_y1}]] {
     if {$margin < 10.0 || $margin > 20.0} {
@@ -63,7 +86,14 @@ verdict outline $problems [format "die %.1f x %.1f um, core %.1f x %.1f um" \
 
 # MACROS
 # Bank b's low word sits north in R0 flush with the core's top edge and its high word south in
-# MX flush with the bottom edge, banks in order from west to east, none in the west fifth.
+# MX flush with the bottom edge, banks in order from west to east, none in the west region. The
+# base's west region is the west fifth of the die, the derivative's at least 100 um of the core
+# west of the first column's 80 um gap.
+if {$outline eq "compact"} {
+    set west_limit [expr {$core_x0 + 180.0}]
+} else {
+    set west_limit [expr {$die_width / 5.0}]
+}
 set problems {}
 set columns {}
 set macros 0
@@ -91,8 +121,8 @@ foreach inst [$block getInsts] {
     } else {
         lappend problems "$name is neither the low nor the high word"
     }
-    if {$x0 < $die_width / 5.0} {
-        lappend problems "$name lies in the west fifth"
+    if {$x0 < $west_limit} {
+        lappend problems [format "%s lies in the west region at x = %.1f um" $name $x0]
     }
     if {[dict exists $columns $bank] && abs([dict get $columns $bank] - $x0) > 0.01} {
         lappend problems "bank $bank's macros stand in different columns"
@@ -109,12 +139,17 @@ for {set bank 1} {$bank < 4} {incr bank} {
         lappend problems "bank $bank stands west of bank $previous"
     }
 }
-verdict macros $problems "8 macros, banks 0 to 3 from west to east, north row R0, south row MX"
+verdict macros $problems "8 macros, banks 0 to 3 from west to east, north row R0, south row MX, none west of [format %.1f $west_limit] um"
 
 # PINS
 # Each interface on its own edge and stretch, met3 on the vertical edges and met2 on the
-# horizontal ones, and no pin on the north edge's west fifth.
+# horizontal ones. The base keeps the north edge's west fifth free for the ECO revision's
+# pixel pins, and the scan pins stay west of the first bank column.
 set west_end [expr {$die_width / 5.0}]
+set scan_end $west_end
+if {$outline eq "compact" && [dict exists $columns 0]} {
+    set scan_end [expr {[dict get $columns 0] - 80.0}]
+}
 if {[dict size $columns] == 4} {
     set column_pitch [expr {([dict get $columns 3] - [dict get $columns 0]) / 3.0}]
     set east_start [expr {[dict get $columns 3] + $column_pitch - 80.0}]
@@ -160,7 +195,7 @@ foreach bterm [$block getBTerms] {
     if {$layer ne $wanted_layer} {
         lappend problems "$name on $layer, not $wanted_layer"
     }
-    if {$edge eq "north" && $x < $west_end} {
+    if {$outline eq "base" && $edge eq "north" && $x < $west_end} {
         lappend problems [format "%s on the north edge's west fifth at x = %.1f um" $name $x]
         continue
     }
@@ -173,7 +208,7 @@ foreach bterm [$block getBTerms] {
     } elseif {$name in {clk_core rst_core_n}} {
         set good [expr {$edge eq "south" && $x > [lindex $clock_gap 0] && $x < [lindex $clock_gap 1]}]
     } elseif {[string match scan_* $name]} {
-        set good [expr {$edge eq "south" && $x < $west_end}]
+        set good [expr {$edge eq "south" && $x < $scan_end}]
     } else {
         set good 0
     }
@@ -181,7 +216,7 @@ foreach bterm [$block getBTerms] {
         lappend problems [format "%s on the %s edge at (%.1f, %.1f) um" $name $edge $x $y]
     }
 }
-verdict pins $problems "$signal_pins pins on their edges and layers, none on the north edge's west fifth"
+verdict pins $problems "$signal_pins pins on their edges and layers[expr {$outline eq "base" ? ", none on the north edge's west fifth" : ""}]"
 
 # ROUTING LAYERS
 # Signals stay on met1 to met4, in the layout and in the flow's settings.

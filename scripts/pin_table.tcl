@@ -99,16 +99,24 @@ proc read_def_pins {path} {
 }
 
 # PLACEMENT RULES
-# The frozen outline, the kit's routing tracks and the bank columns of the floorplan
-set die_width   4816.20
-set die_height  1204.08
+# The frozen outlines, the kit's routing tracks and the bank columns of the floorplan. The base
+# and the ECO revision share the base's outline, and the compact derivative has its own.
+lassign $argv mode
+if {$mode eq "compact"} {
+    set die_width  3611.00
+    set die_height 1239.44
+    set west_end   [expr {round((10.12 + 110.0) / 0.46) * 0.46}]
+} else {
+    set die_width  4816.20
+    set die_height 1204.08
+    set west_end   [expr {round($die_width / 5.0 / 0.46) * 0.46}]
+}
 set clearance   20.0
 set spacing     4
 
 set tracks {met2 {0.23 0.46} met3 {0.34 0.68}}
 set edge_layer {west met3 east met3 north met2 south met2}
 
-set west_end     [expr {round($die_width / 5.0 / 0.46) * 0.46}]
 set column_gap   80.04
 set column_pitch [expr {$column_gap + 683.10}]
 set east_start   [expr {$west_end + 4 * $column_pitch}]
@@ -209,7 +217,7 @@ proc check_rules {pins revision} {
 # MAIN
 lassign $argv mode source output
 switch $mode {
-    base - eco {
+    base - eco - compact {
         set output $source
         set pins [revision_pins $mode]
         check_rules $pins $mode
@@ -218,7 +226,7 @@ switch $mode {
         set pins [read_def_pins $source]
     }
     default {
-        fail "usage: tclsh scripts/pin_table.tcl base|eco TABLE, or def LAYOUT.def TABLE"
+        fail "usage: tclsh scripts/pin_table.tcl base|eco|compact TABLE, or def LAYOUT.def TABLE"
     }
 }
 if {$output eq ""} { fail "no output file given" }
