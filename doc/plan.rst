@@ -1178,3 +1178,125 @@ the register's scan output), so met4 and via3 change too, by removal alone.
 The global router put one layer jump on one net of each level against the
 antenna rule, and the detailed route then had no antenna miss, so no
 bridge pass was needed (r23).
+
+
+Compact derivative
+------------------
+
+``usb3_video_compact`` is revision B0's function on a shorter strip for the
+camera family's smaller capture SoC, which keeps the block's neighbours and
+pin sides. It is a level of its own, built from B0's sources in
+``build/compact`` (``make compact-TARGET``) and signed off with
+``signoff/usb3_video_compact.toml``. Its clocks, periods, modes, corners,
+port budgets, layers, IR rule and implementation rules are the base's. It
+has no late-change revision and no speed grade.
+
+Outline
+~~~~~~~
+
+Cells and macros fill 60% of the core. With r37's 331,330 um2 of cells
+(scan twins counted) and the macros' 2,276,308 um2 the core needs
+4.346 mm2. The base's height rule keeps the north macro row's top edge
+within 0.45 um of an SRAM pin track, which near this size allows 432 rows
+(1,175.04 um) or 445 rows (1,210.40 um) and nothing between. A die fixed at
+3:1 would land at 432 rows and 61.7%, and one row more moves the
+utilization by about 1.8 points. The floorplan script therefore takes the
+allowed row count whose core comes nearest 3:1 at 60% and the width from
+the area at that height:
+
+=================  ======================  ======================
+quantity           derivative              base
+=================  ======================  ======================
+rows               445                     432
+core               3,590.76 x 1,210.40 um  4,795.96 x 1,175.04 um
+core aspect        2.97:1                  4.08:1
+die                3,611.00 x 1,239.44 um  4,816.20 x 1,204.08 um
+die area           4.476 mm2               5.799 mm2
+utilization        60.0%                   46.3%
+=================  ======================  ======================
+
+The die is 23% smaller than the base's and within the 4.55 mm2 that the
+limits allow. The pin table is written for this frozen outline, and the
+floorplan stops if the die moves.
+
+Regions
+~~~~~~~
+
+The core is 35 um taller than the base's, so the channel between the macro
+rows grows from 342 to 377 um, and the four bank columns take 3,052.56 um
+at the base's 763.14 um pitch. That leaves 538.6 um for the two ends:
+
+* West, 110 um of core (to x = 120.06 um): the pixel input register and
+  skid buffer in the north-west corner, with the line writer spreading into
+  the channel.
+* Middle: the four bank columns as in the base, bank 0's macros at
+  x = 200.10 um.
+* East, 428.3 um: read-bus capture, packetizer, parser, scheduler,
+  payload builder and crossing FIFOs, with the register region on the
+  south edge from (3,182.6, 19.0) to (3,364.6, 73.4) um.
+
+At placement the east region holds 11.5% of its free area against the
+base's 4.6%, and the busiest columns stay near 30% (r39), so the split
+stays at 110 and 428 um.
+
+Pins
+~~~~
+
+The pins keep the base's sides, order and spacing on the new outline:
+
+=========  =====  =====  ==========================
+group      pins   edge   stretch
+=========  =====  =====  ==========================
+pixel      78     west   y = 1,009.5 to 1,218.9 um
+link       155    east   y = 410.4 to 829.3 um
+scan       18     south  x = 20.0 to 100.1 um
+core       2      south  x = 1,685.2 and 1,687.1 um
+fabric     89     south  x = 3,192.6 to 3,354.6 um
+=========  =====  =====  ==========================
+
+The link group holds ``clk_link`` and ``rst_link_n``, the fabric group
+``irq``, ``clk_fabric`` and ``rst_fabric_n``, and the core group
+``clk_core`` and ``rst_core_n``. The table is
+``handoff/usb3_video_compact.pins.csv``, written by
+``scripts/pin_table.tcl compact``. The floorplan check holds the pixel pins
+to the west edge's north half, the link pins to the middle of the east
+edge, the fabric pins to the east region's south edge, the core clock to
+the gap west of bank 2 and the scan pins west of bank 0's gap. The north
+edge keeps no free stretch, since the derivative has no late change.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk keeps the base's structure, with the root in the gap west of
+bank 2 (x = 1,686 um). Its taps stand at 70, 483, 1,282, 2,029 and
+2,902 um, and the east region, with fewer than 200 registers of its own,
+hangs on bank 3's tap, so the trunk has 11 cells. The farthest sinks are
+at the east end, about 3.1 mm of wire from the pin against 3.5 mm in the
+base, which saves only about 0.16 ns. B0's limits of 3.0 ns insertion and
+0.25 ns skew at the slow corner hold.
+
+The first routed layout had 0.359 ns of skew. A buf_2 that the tree
+builder had left at the head of a branch in bank 2's tree, behind which
+the SRAM step had also put bank 2's high-word gate, held 24 registers
+0.2 ns late. The chained-buffer step would have resized it, but its leaf
+edge of 0.186 ns was above the fixed 0.15 ns limit in every choice, the
+built one included, so no choice could win. For the derivative the step
+allows the built branch's own edge to within 1 ps, and the routed skew is
+0.234 ns (r40). The base, the ECO revision and the grade keep the fixed
+limit, under which their layouts are as released.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the base's layers, pitches, widths and ring landings. The
+straps are about 1.2 mm shorter, 44 for ``VPWR`` and 45 for ``VGND``, and
+the feed points at their ends (``signoff/feed_points_compact.toml``, 88 and
+90) are read from the derivative's own final DEF with
+``make compact-feed-points``.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stage runs with release 1.2's rules unchanged and gives 586
+spares and 76 ties in 38 clusters, two of them in the register region with
+the four fabric spare flops (r40).

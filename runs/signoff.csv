@@ -59,6 +59,21 @@ usb3_video_a1,setup_slack_ns,1.40599
 usb3_video_a1,synth_cells,22871
 usb3_video_a1,timed_endpoints,37791
 usb3_video_a1,wire_length_um,2.53175e+06
+usb3_video_compact,bench_cycles,6102
+usb3_video_compact,bench_packet_link_cycles,131
+usb3_video_compact,cell_area_um2,400906
+usb3_video_compact,core_area_um2,4.34626e+06
+usb3_video_compact,die_area_um2,4.47562e+06
+usb3_video_compact,excepted_endpoints,2040
+usb3_video_compact,exceptions,56
+usb3_video_compact,hold_slack_ns,0.071777
+usb3_video_compact,max_delays_ns,88.658
+usb3_video_compact,period_ns,12.658
+usb3_video_compact,power_mw,76.905
+usb3_video_compact,setup_slack_ns,1.52432
+usb3_video_compact,synth_cells,22658
+usb3_video_compact,timed_endpoints,37858
+usb3_video_compact,wire_length_um,2.24941e+06
 usb3_video_eco,bench_cycles,6102
 usb3_video_eco,bench_packet_link_cycles,131
 usb3_video_eco,cell_area_um2,411879
