@@ -15,8 +15,10 @@ the pins and budgets of the first plan. The ECO revision (run r07) moves the
 pixel pins and raises the pixel and link budgets for the late change, by a
 script on the base's routed database. The 100 MHz speed grade
 (``usb3_video_100``) is the base revision with ``clk_core`` at 10.0 ns
-(see Speed grade at 100 MHz below). The figures of record are in the
-README's table.
+(see Speed grade at 100 MHz below). The compact derivative
+(``usb3_video_compact``) is revision B0's function on a shorter strip of
+about 3:1 with its own outline, pins and feed points (see Compact
+derivative below). The figures of record are in the README's table.
 
 
 Clocks
@@ -126,8 +128,9 @@ Sign-off of every level takes the same feed. The sources are the two ends
 of each strap on its centre line (x = 10.12 and 4,806.08 um), 86 points a
 net, in ``signoff/feed_points.toml``, which ``scripts/feed_points.tcl``
 writes from the base's final DEF (``make feed-points``). The base, the ECO
-revision and the 100 MHz grade have the same straps, so every
-configuration includes that one file.
+revision and the 100 MHz grade have the same straps, so their
+configurations include that one file. The compact derivative's straps are
+shorter, and its feed points are its own (Compact derivative below).
 
 The abstract leaves the top level room for this feed. Its met5 obstruction
 covers only the straps, each cut back by one met5 pitch (3.4 um) from both
@@ -550,3 +553,114 @@ they were). ID reads 32'h5556_0002. A driver written for A0 keeps working,
 because it already clears and enables IRQ_STATUS[3].
 
 Revisions A0 and A1 are rebuilt from release 1.3's commit (README).
+
+
+Compact derivative
+------------------
+
+``usb3_video_compact`` is revision B0's function on a shorter strip, for the
+smaller capture SoC that keeps the block's neighbours and pin sides. Its
+RTL, module, ports, registers (ID 32'h5556_0002), clocks, port budgets as
+shares of each period, resets, scan chains, modes and layers are the base
+revision's. Its layout is its own, built from the same scripts with its
+own outline (*usb3_video plan*, Compact derivative), and its views are
+named ``usb3_video_compact.*`` (``make compact-handoff`` builds them in
+``build/compact/handoff/``, and the LEF, Liberty views and pin table are
+committed in ``handoff/``). The module and the LEF macro are still named
+``usb3_video``, so a top level instantiates one level's views, never two.
+
+What the derivative changes for the top level:
+
+=========================  ==============================  ==============================
+item                       base revision                   compact derivative
+=========================  ==============================  ==============================
+die                        4,816.20 x 1,204.08 um,         3,611.00 x 1,239.44 um,
+                           5.799 mm2                       4.476 mm2
+core                       4,795.96 x 1,175.04 um          3,590.76 x 1,210.40 um
+pin table                  ``usb3_video.pins.csv``         ``usb3_video_compact.pins.csv``
+``pix_`` (west, met3)      974.10 to 1,183.54 um           1,009.46 to 1,218.90 um
+link group (east, met3)    392.70 to 811.58 um             410.38 to 829.26 um
+scan group (south, met2)   20.01 to 943.23 um              20.01 to 100.05 um
+``clk_core``,              2,528.39 and 2,530.23 um        1,685.21 and 1,687.05 um
+``rst_core_n`` (south)
+fabric group (south)       4,035.81 to 4,197.73 um         3,192.63 to 3,354.55 um
+met5 straps                43 a net, x = 10.12 to          44 ``VPWR`` and 45 ``VGND``,
+                           4,806.08 um                     x = 10.12 to 3,600.88 um
+feed points                ``feed_points.toml``, 86 a net  ``feed_points_compact.toml``,
+                                                           88 and 90
+spares                     listed under Spare cells        listed below
+=========================  ==============================  ==============================
+
+The pins keep their order, spacing, layers and shapes. The link group is
+centred on the east edge, the core clock stands in the gap between bank
+columns 1 and 2, the fabric group starts 20 um east of the last bank column
+(3,172.62 um), the pixel pins end 20 um below the north-west corner, and
+the scan pins stay west of bank 0's gap (120.06 um). The north edge holds
+no pin.
+
+The top level feeds the straps at both ends as for the base, from the
+points in ``signoff/feed_points_compact.toml`` (``make compact-feed-points``
+writes them from the derivative's final DEF). The straps are about 1.2 mm
+shorter than the base's. With each SRAM at 6 mW and every strap end held
+ideal, sign-off's ir check gives a static drop of 0.325% on ``VPWR`` and
+0.321% on ``VGND`` (5.85 and 5.77 mV, run r40), so 2.67% of the
+specification's 3% is left to the top level. The worst supply element is a
+via4 cut on ``VGND`` at 56.2% of its limit (``scripts/check_current_density.py``,
+r40). The same caveat on a difference of potential between the two ends
+holds.
+
+The core clock's insertion delay at the slow corner is 2.346 to 2.580 ns
+with 0.234 ns of skew (``scripts/clock_report.tcl``, r40), and the timing
+views carry it. The top-level trial routes a top around the committed
+abstract with every strap end fed and every pin reached, with no antenna
+repair (``make top-trials``).
+
+The derivative's spare clusters, as generated by ``scripts/spare_table.tcl``
+from its final layout (``make compact-spare-table``, run r40), follow the
+rules of release 1.2: 586 spares and 76 ties in 38 clusters, 95 of them
+flops (79 core, 12 link, 4 fabric), every cell within 237.7 um of a cluster
+and every fabric register of the register block within 50.1 um of a fabric
+spare flop. The two clusters marked AHB-Lite stand in the register region.
+
+    =======  ======  ======  ========  =====  ====  ===  =====  =====  ====  ====  =====  =====  =====  ==========  ==========  ============  ====
+    cluster  x (um)  y (um)  region    nand2  nor2  inv  a21oi  o21ai  mux2  xor2  xnor2  buf_2  buf_4  core flops  link flops  fabric flops  ties
+    =======  ======  ======  ========  =====  ====  ===  =====  =====  ====  ====  =====  =====  =====  ==========  ==========  ============  ====
+    c00      19      48      west      3      2     2    2      1      1     1     1      1      1      0           0           0             2
+    c01      19      570     west      2      2     2    1      1      1     1     1      1      1      2           0           0             2
+    c02      134     989     bank 0    3      2     2    1      1      1     1     1      1      1      1           0           0             2
+    c03      134     370     bank 0    3      2     2    2      1      1     1     1      1      1      0           0           0             2
+    c04      140     789     bank 0    3      2     2    1      1      1     1     1      1      1      1           0           0             2
+    c05      480     628     bank 0    3      2     2    1      1      1     1     1      1      1      1           0           0             2
+    c06      636     628     bank 0    3      2     2    2      1      1     1     1      1      1      0           0           0             2
+    c07      856     788     bank 0    3      2     2    2      1      1     1     1      1      1      0           0           0             2
+    c08      900     169     bank 1    3      2     2    2      1      1     1     1      1      1      0           0           0             2
+    c09      920     433     bank 1    3      2     2    1      1      1     1     1      1      1      1           0           0             2
+    c10      936     630     bank 1    2      2     2    1      1      1     1     1      1      1      2           0           0             2
+    c11      1159    612     bank 1    1      1     1    1      1      1     1     1      1      1      10          0           0             2
+    c12      1399    633     bank 1    1      1     1    1      1      1     1     1      1      1      8           0           0             2
+    c13      1419    490     bank 1    1      1     1    1      1      1     1     1      1      1      5           0           0             2
+    c14      1663    90      bank 2    3      2     2    2      1      1     1     1      1      1      0           0           0             2
+    c15      1660    550     bank 2    3      2     2    1      1      1     1     1      1      1      1           0           0             2
+    c16      1737    768     bank 2    2      2     2    1      1      1     1     1      1      1      2           0           0             2
+    c17      1740    789     bank 2    3      2     2    1      1      1     1     1      1      1      1           0           0             2
+    c18      1760    449     bank 2    3      2     2    1      1      1     1     1      1      1      1           0           0             2
+    c19      1940    512     bank 2    2      2     1    1      1      1     1     1      1      1      3           0           0             2
+    c20      1956    649     bank 2    2      2     2    1      1      1     1     1      1      1      2           0           0             2
+    c21      2076    750     bank 2    2      2     2    1      1      1     1     1      1      1      2           0           0             2
+    c22      2119    629     bank 2    3      2     2    1      1      1     1     1      1      1      1           0           0             2
+    c23      2200    451     bank 2    2      2     1    1      1      1     1     1      1      1      3           0           0             2
+    c24      2419    351     bank 3    3      2     2    2      1      1     1     1      1      1      0           0           0             2
+    c25      2417    649     bank 3    2      2     2    1      1      1     1     1      1      1      2           0           0             2
+    c26      2417    768     bank 3    2      2     2    1      1      1     1     1      1      1      2           0           0             2
+    c27      2459    468     bank 3    3      2     2    1      1      1     1     1      1      1      1           0           0             2
+    c28      2697    469     bank 3    2      2     2    1      1      1     1     1      1      1      2           0           0             2
+    c29      2741    612     bank 3    1      1     1    1      1      1     1     1      1      1      8           1           0             2
+    c30      2979    451     bank 3    2      2     1    1      1      1     1     1      1      1      3           0           0             2
+    c31      3019    791     bank 3    1      1     1    1      1      1     1     1      1      1      6           1           0             2
+    c32      3119    470     bank 3    2      2     1    1      1      1     1     1      1      1      3           0           0             2
+    c33      3217    51      AHB-Lite  2      2     2    1      1      1     1     1      1      1      0           0           2             2
+    c34      3316    50      AHB-Lite  2      2     2    1      1      1     1     1      1      1      0           0           2             2
+    c35      3359    611     east      1      1     1    1      1      1     1     1      1      1      3           4           0             2
+    c36      3379    769     east      2      2     1    1      1      1     1     1      1      1      2           1           0             2
+    c37      3519    491     east      1      1     1    1      1      1     1     1      1      1      0           5           0             2
+    =======  ======  ======  ========  =====  ====  ===  =====  =====  ====  ====  =====  =====  =====  ==========  ==========  ============  ====
