@@ -32,10 +32,20 @@ with open(f"{build}/top.txt", "w") as f:
     f.write(bench["top"] + "\n")
 PY
 
+# Kit cells that the preprocessed sources name, with the primitives and cells that they use
+defines="-DFUNCTIONAL -DUNIT_DELAY="
+verilator -E $defines -f "$build/probe.f" > "$build/preprocessed.sv" 2> "$build/preprocess.log" ||
+  { echo "ack_to_header: FAIL, the sources do not preprocess, see $build/preprocess.log"; exit 1; }
+python3 scripts/kit_cells.py --out "$build/kit_cells.v" --kit "$kit/primitives.v" --kit "$kit/sky130_fd_sc_hd.v" \
+  "$build/preprocessed.sv" > "$build/kit_cells.log" 2>&1 || {
+    cat "$build/kit_cells.log"; echo "ack_to_header: FAIL, kit cells not extracted"; exit 1; }
+cat "$build/kit_cells.log"
+
 # The design's own assertions are left out, so that they cannot end a run before the probe has timed it.
+# shellcheck disable=SC2086
 verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps -j 4 \
-  --top "$(cat "$build/top.txt")" -DFUNCTIONAL -DUNIT_DELAY= \
-  -Mdir "$build/obj" -o sim "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" -f "$build/probe.f" \
+  --top "$(cat "$build/top.txt")" $defines \
+  -Mdir "$build/obj" -o sim "$build/kit_cells.v" -f "$build/probe.f" \
   > "$build/build.log" 2>&1 || { echo "ack_to_header: build failed, see $build/build.log"; exit 1; }
 
 worst=-1
