@@ -49,8 +49,10 @@ python3 scripts/kit_cells.py --out "$shared/kit_cells.v" --kit "$kit/primitives.
 cat "$shared/kit_cells.log"
 
 # The design's own assertions are left out, so that they cannot end a run before the probe has timed it.
+# The bench's timed procedures come out as one C++ file of about 26 MB, which took the compiler about
+# 80 minutes at its default optimization and 6.5 minutes unoptimized, while the four runs take seconds.
 options="--binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps
-  --top $(cat "$shared/top.txt") $defines"
+  --top $(cat "$shared/top.txt") $defines -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0"
 
 # The build is reused only when the compiler, its options, the file list and the preprocessed text
 # are the same, so a change in an included file or a define rebuilds it and a touched file does not.
