@@ -49,8 +49,10 @@ python3 scripts/kit_cells.py --out "$shared/kit_cells.v" --kit "$kit/primitives.
 cat "$shared/kit_cells.log"
 
 # The design's own assertions are left out, so that they cannot end a run before the probe has timed it.
+# The bench's tests are inlined into one process of about 330,000 lines of C++, which took 80 minutes
+# to compile at the default -Os and 6 minutes at -O0. The four runs then take 13 s instead of 5 s.
 options="--binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps
-  --top $(cat "$shared/top.txt") $defines"
+  --top $(cat "$shared/top.txt") $defines -MAKEFLAGS OPT_FAST=-O0"
 
 # The build is reused only when the compiler, its options, the file list and the preprocessed text
 # are the same, so a change in an included file or a define rebuilds it and a touched file does not.
