@@ -6,7 +6,7 @@ COMPACT_CONFIG := signoff/usb3_video_compact.toml
 FINAL_NETLIST  := $(BUILD)/final/$(DESIGN_TOP).v
 OWN_CHECKS     := $(BUILD)/own_checks
 
-.PHONY: model bench signoff own-checks own-checks-fail current-density current-density-fails
+.PHONY: model bench signoff own-checks ack-to-header-fails current-density current-density-fails
 
 # The replay models run outside CI (about three minutes together).
 model:
@@ -124,6 +124,7 @@ signoff: final handoff
 	signoff run $(GRADE_CONFIG) --release || failed="$$failed grade"; \
 	signoff run $(COMPACT_CONFIG) --release || failed="$$failed compact"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	$(MAKE) ack-to-header-fails || failed="$$failed ack-to-header-fails"; \
 	$(MAKE) eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) $(GRADE_VARS) own-checks || failed="$$failed grade-own-checks"; \
 	$(MAKE) $(COMPACT_VARS) own-checks || failed="$$failed compact-own-checks"; \
@@ -146,6 +147,11 @@ own-checks: $(FINAL_DB) $(HANDOFF)/$(VIEW_NAME).func.sdc
 	CHECK_DEF=$(FINAL_DEF) $(PIN_DIODE_CHECK) > $(OWN_CHECKS)/pin_diodes.log 2>&1 || failed="$$failed pin_diodes"; \
 	grep -h -E "^(FIGURE|PASS|FAIL)" $(OWN_CHECKS)/*.log; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# The ACK-to-header check with every ACK 12 cycles late and with a kit cell that the kit does
+# not have must fail. It reuses the shared probe build.
+ack-to-header-fails:
+	@BUILD=$(BUILD) scripts/ack_to_header_fails.sh
 
 # CURRENT DENSITY
 # Each level's supply currents come from its last sign-off run's IR analysis, so these run
