@@ -1300,3 +1300,16 @@ Spare cells
 The spare stage runs with release 1.2's rules unchanged and gives 586
 spares and 76 ties in 38 clusters, two of them in the register region with
 the four fabric spare flops (r40).
+
+Build time
+~~~~~~~~~~
+
+r37's ``make signoff`` took 236 minutes, of which the two builds of the
+ACK-to-header probe took about 60 and 70. The period is a run-time
+argument, so one build now serves every level: it stays in
+``build/probe`` and is reused while a hash of its inputs is unchanged. The
+probe compiles only the kit cells that the sources name. That cut saves
+only seconds, since the time went into optimizing one C++ function of about
+330,000 lines into which the simulator inlines the bench's tests. Compiled
+unoptimized, the build takes about 6.5 minutes instead of 80, and the four
+runs take seconds (r38).

@@ -134,3 +134,11 @@ Not run
   part of sign-off or CI.
 * Every time was taken beside other work on the machine, so the times
   of the columns are not at the same load.
+
+In the release
+--------------
+
+The committed script (c3296d6) sets the slow and global parts of the
+build to ``-O0`` as well, which changes neither figure. In the release run
+r41 the probe was built once, in 396 s, for the base's own check, and the
+grade's check reused it.

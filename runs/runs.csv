@@ -105,3 +105,7 @@ r37,usb3_video_eco,75de765,3,release,0.867,0.00,,,0.094,0,0,32790,411418,48.7,r3
 r37,usb3_video_100,75de765,3,release,0.619,0.00,,,0.072,0,0,34077,418650,48.8,r37_release.rst
 r39,usb3_video_compact,84b308d,3,grt,1.302,0.00,4.001,3.843,0.077,0,,31694,,62.4,r39_compact_place.rst
 r40,usb3_video_compact,84b308d,3,signoff,1.524,0.00,,,0.072,0,0,31716,400906,62.4,r40_compact_signoff.rst
+r41,usb3_video,c3296d6,3,release,0.867,0.00,,,0.058,0,0,32790,411420,48.7,r41_release.rst
+r41,usb3_video_eco,c3296d6,3,release,0.867,0.00,,,0.094,0,0,32790,411418,48.7,r41_release.rst
+r41,usb3_video_100,c3296d6,3,release,0.619,0.00,,,0.072,0,0,34077,418650,48.8,r41_release.rst
+r41,usb3_video_compact,c3296d6,3,release,1.524,0.00,,,0.072,0,0,31716,400906,62.4,r41_release.rst
