@@ -89,5 +89,10 @@ Not run
 -------
 
 No ``--release`` run of the derivative before this one: r40's whole run
-wrote its record and passed the other 30 checks. The top-level trial with
-312.8 um of top wire to each pin was not run on the derivative's abstract.
+wrote its record and passed the other 30 checks.
+
+After the release run the top-level trial was run on the derivative's
+committed abstract with ``TRIAL_MARGIN`` at 156.4 and 312.8 um. It passed
+at 156.4 um and failed at 312.8 um with 53 nets over the antenna ratio,
+against 50, 12 and 43 nets in the other levels (r36), so the bound of
+about 150 um holds for the derivative too.
