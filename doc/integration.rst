@@ -524,8 +524,9 @@ B0 changes the following:
   no antenna repair, with 78.2 um of top wire to each pin (``make
   top-trials``) and also with 156.4 um. With 312.8 um to every pin it fails
   on 50 nets of the base, 12 of the ECO revision and 43 of the grade (run
-  r36), and on 53 of the compact derivative (run r41), because one diode raises the kit's side-area ratio on met2 to met4
-  only from 400 to about 2,770. A top route longer than about 150 um to an
+  r36), and on 53 of the compact derivative (run r41), because one diode
+  raises the kit's side-area ratio on met2 to met4 only from 400 to about
+  2,770. A top route longer than about 150 um to an
   input pin therefore needs the top's own antenna check, and a diode of its
   own where it fails.
 * Supply grid. Where a met5 strap crosses an SRAM ring bar of its own net,
