@@ -83,7 +83,9 @@ derivative and a probe build on the machine during its first minutes::
     compact-checks    36 s    compact-early     52 s
 
 The three new steps run beside the function checks, which still set CI's
-length.
+length. On a clean clone of 59549cb, which holds this release and its
+records, with the machine to itself (starting load 0.15), ``make ci``
+passed in 588 s, every step within 6 s of the times above.
 
 Not run
 -------
