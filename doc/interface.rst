@@ -193,8 +193,9 @@ A packet is open on the link from the cycle its word 0 is taken until its
 final word is taken. If a core reset empties the transmit crossing while a
 packet is open, the link side first completes the word it is presenting and
 then presents one closing word with ``ltx_abort`` = 1, ``ltx_last`` = 1,
-``ltx_first`` = 0, ``ltx_be`` = 8'h00 and ``ltx_data`` = 0. ``ltx_abort`` is
-never high at any other time.
+``ltx_first`` = 0, ``ltx_be`` = 8'h00 and ``ltx_data`` = 0. A word 0 that
+waits at the port when the core reset comes is still offered, and the
+closing word follows it. ``ltx_abort`` is never high at any other time.
 
 Receive side
 ~~~~~~~~~~~~
@@ -405,7 +406,8 @@ Layer", for bulk IN endpoints. The rules seen at the ports are these:
 * An ACK grants credit when its number of packets (NumP) is above 0. The
   host then accepts the packets with sequence numbers from the ACK's
   sequence number up to NumP - 1 beyond it, and the stream sends no data
-  packet outside that range or outside its window.
+  packet outside that range or outside its window. An ACK's NumP is at most
+  8, the maximum burst.
 * An ACK with retry set asks for the packets from its sequence number on
   again. They are sent again in order with the same sequence numbers, data
   and CRC-32, and their EOB bit (and so their CRC-16) follows the rule below
@@ -427,8 +429,9 @@ Layer", for bulk IN endpoints. The rules seen at the ports are these:
   the last packet of its credit anyway, and a short packet ends its
   transfer.
 * A stream that has sent NRDY, or a data packet with EOB, sends ERDY as soon
-  as it has a packet ready to send, unless an ACK that grants credit comes
-  first. ERDY's number of packets counts the packets to be sent again and
+  as it has a packet ready to send, unless an ACK that leaves the stream
+  credit (*Burst scheduler rules*, What an ACK does, step 4) comes first.
+  ERDY's number of packets counts the packets to be sent again and
   the packets of complete payloads not yet sent, zero-length packets
   included, with at most 8 and at least 1.
 * A halted stream answers each ACK that grants credit with STALL, and an
@@ -465,8 +468,9 @@ Layer", for bulk IN endpoints. The rules seen at the ports are these:
   resolved like an enabled one and keeps what it owes until it is enabled
   again (see Enable and clear halt). It sends an ERDY owed again once the
   link domain is out of reset, under the conditions above (something ready
-  to send, or halted), unless an ACK that grants credit comes first. Resets
-  gives the timing. No window remains in which the stream guesses.
+  to send, or halted), unless an ACK that leaves the stream credit comes
+  first. Resets gives the timing. No window remains in which the stream
+  guesses.
 * Two duplicate ERDYs are allowed, and a host ignores both. A host may ask
   an endpoint in flow control again before it receives ERDY, and if it did
   so before a link reset that lost the stream's ERDY, the ERDY sent again
@@ -530,14 +534,17 @@ Lines and frames
 A line is kept only if its stream is enabled, its length equals
 L = S_PAYLOAD - 12 with 1 <= L <= 4,096, and it can get a bank. Lines of a
 disabled stream and lines with ``pix_tdest`` >= ``NUM_STREAMS`` are taken at
-full rate and discarded, and they are not counted. Any other discarded line
-is counted in its stream's S_DROPS and sets IRQ_STATUS[0], and it marks its
-frame with ERR as given below.
+full rate and discarded, they are not counted, and they change nothing in
+any stream's frame state. Any other discarded line is counted in its
+stream's S_DROPS and sets IRQ_STATUS[0], and it marks its frame with ERR as
+given below.
 
 A line is discarded and counted when its length is not L, when it arrives
-after the frame reached S_FRAME lines and before the next start of frame, or
-when it waited STALL_LIMIT cycles for a bank. The length check uses the L in
-force at the line's first beat.
+after the frame reached S_FRAME lines and before the next start of frame (a
+line beyond the count), or when it waited STALL_LIMIT cycles for a bank. A
+line beyond the count is discarded at its first beat and taken at full rate,
+without waiting for a bank. The length check uses the L in force at the
+line's first beat.
 
 Frames
 ~~~~~~
@@ -567,8 +574,7 @@ ERR marks only payloads of the frame in which a line was lost.
 * ERR is carried by one payload for any number of discards before it, and
   is then cleared. A start of frame also clears it, so no payload carries
   ERR for an earlier frame.
-* A line beyond the count (after the frame's EOF and before the next start
-  of frame) is discarded and counted, and it sets no ERR.
+* A line beyond the count sets no ERR.
 * A discard of the line that completes the count is marked by the
   header-only payload that closes the frame.
 
@@ -595,11 +601,11 @@ acknowledgment sets IRQ_STATUS[4]. Its source time clock field is the
 count in the cycle in which it gets its bank.
 
 A stream has at most one header-only payload waiting for a bank. Every later
-line of the stream waits behind it, and is discarded if it waits STALL_LIMIT
-cycles. A frame that needs closing while its stream's earlier header-only
-payload is still waiting has therefore sent nothing to the host, and it is
-not closed. A stream disable or a core reset cancels a waiting header-only
-payload.
+line of the stream, except a line beyond the count, waits behind it, and is
+discarded if it waits STALL_LIMIT cycles. A frame that needs closing while
+its stream's earlier header-only payload is still waiting has therefore sent
+nothing to the host, and it is not closed. A stream disable or a core reset
+cancels a waiting header-only payload.
 
 Timestamps
 ~~~~~~~~~~
@@ -642,14 +648,15 @@ header-only payload waits for a bank gets none. When a header-only payload
 and a line can both get a bank in one cycle, the header-only payload gets
 it, and no line gets a bank or is discarded in that cycle.
 
-Whenever a line cannot get a bank, for any reason, it waits and stalls the
-pixel bus. If no bank is granted within STALL_LIMIT cycles, the line is
-taken at full rate and discarded. The pixel bus sees ``pix_tready`` low for
-at most STALL_LIMIT + 4 cycles in a row for this reason, plus one cycle for
-each header-only payload that gets a bank while the line waits (at most one
-per stream). With STALL_LIMIT = 0 such a line is discarded at once, unless
-a header-only payload gets a bank in that cycle. A bank freed in one cycle
-can be granted from the next cycle on.
+Whenever a line that needs a bank cannot get one, for any reason, it waits
+and stalls the pixel bus. If no bank is granted within STALL_LIMIT cycles,
+the line is taken at full rate and discarded. A new STALL_LIMIT applies at
+once, also to a line that is already waiting. The pixel bus sees
+``pix_tready`` low for at most STALL_LIMIT + 4 cycles in a row for this
+reason, plus one cycle for each header-only payload that gets a bank while
+the line waits (at most one per stream). With STALL_LIMIT = 0 such a line is
+discarded at once, unless a header-only payload gets a bank in that cycle. A
+bank freed in one cycle can be granted from the next cycle on.
 
 When a stream is disabled or a cap falls because another stream is enabled,
 banks already held stay with their stream until freed, and the stream gets
@@ -719,7 +726,7 @@ bit     event
 3       the core domain or the link domain leaves reset (STATUS[0] or
         STATUS[1] falls), by the rules in Reset events
 4       frame done: a payload that carries EOF is fully acknowledged, its
-        zero-length packet included
+        zero-length packet included, or retired by a clear halt
 ======  =======================================================================
 
 Events from the core cross as toggles, so several events close together set
@@ -757,8 +764,8 @@ wait states, before OKAY is given. A write to DEVICE, S_CTRL[1] or
 S_CTRL[11:8] applies to the packets built and the ACKs decoded after it. A
 write to S_PAYLOAD applies from the next line whose first beat comes after
 it, and a write to S_FRAME applies to the current frame's count from the next
-line on. Firmware should change S_CTRL[11:8], S_PAYLOAD and S_FRAME only
-while the stream is disabled.
+line on, also after the frame's EOF. Firmware should change S_CTRL[11:8],
+S_PAYLOAD and S_FRAME only while the stream is disabled.
 
 Enable and clear halt
 ~~~~~~~~~~~~~~~~~~~~~
@@ -782,7 +789,9 @@ complete lines and sends them from sequence number 0, oldest first, and a
 payload that was partly sent starts again at its first packet. Nothing is
 discarded or counted, and no ERR is set. A payload whose packets were all
 sent but not yet acknowledged is retired as if acknowledged, and its bank is
-freed. Any ERDY owed and any NRDY or STALL not yet sent are cancelled.
+freed. Any ERDY owed and any NRDY or STALL not yet launched are cancelled.
+Packets launched before the clear halt may still be sent, with their old
+sequence numbers.
 
 
 Where requests meet
@@ -951,8 +960,8 @@ port               first transfer after release
 =================  =====================================================================
 ``pix_``           ``pix_tready`` rises at E3 of ``clk_core``, so the first beat is
                    taken at E4.
-``lrx_``           ``lrx_ready`` rises at E3 of ``clk_link``, so the first word is taken
-                   at E4, provided the core domain is out of reset.
+``lrx_``           ``lrx_ready`` rises at E4 of ``clk_link``, so the first word is taken
+                   at E5, provided the core domain is out of reset.
 ``ltx_``           ``ltx_valid`` can rise at E3 of ``clk_link``.
 ``lrx_`` (core     After a core reset alone, ``lrx_ready`` is high again at most 7 link
 reset)             cycles after ``rst_core_n`` rises.

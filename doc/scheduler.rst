@@ -577,14 +577,14 @@ The models had to fix these host behaviours, and the rules above depend on
 them:
 
 * The host never withdraws credit. An ACK's SeqNum + NumP is never below that
-  of the host's previous ACK for the stream, a retry included.
+  of the host's previous ACK for the stream, a retry included, except the ACK
+  of a data packet with EOB, which has NumP 0.
 * After a core or link reset the host may time out a request that got no
   answer and repeat it as a retry. In the message model it may also leave
   flow control after a link reset and ask again, while in the flow model it
   may ask again in flow control at any time. Its timeout is far longer than
   the scheduler's response, so it never times out while an answer is still
   due.
-* The host acknowledges a data packet with EOB with NumP 0.
 * A host in flow control accepts a second NRDY. In the message model a host
   that saw a reset ignores an ERDY outside flow control, and the flow model
   allows only the two ERDYs given above.
