@@ -647,8 +647,9 @@ module line_writer
       line_drop_error   <= beat_counted & ~beat_eof;
       close_request_valid  <= close_request;
       close_request_stream <= beat_stream;
-      // The old frame is closed when a start of frame cuts it short
-      close_request_sof    <= beat_sof & ~early_end & ~write_failed;
+      // The old frame is closed when a start of frame cuts it short. A line that fails on its
+      // first beat starts its frame in this same cycle, so its close still carries the toggle.
+      close_request_sof    <= beat_sof & ~early_end & (~write_failed | first_beat);
     end
   end
 
