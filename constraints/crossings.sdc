@@ -14,14 +14,6 @@ set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_payload_fifo.u_
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_payload_fifo.g_entry*] -to [get_clocks clk_link]
 set_false_path -hold -from [get_cells u_payload_fifo.g_entry*] -to [get_clocks clk_link]
 
-# The link reset clears the core side's reset synchronizer at any time.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_link] -to [get_pins u_payload_fifo.u_rd_reset_sync.*/RESET_B]
-set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_payload_fifo.u_rd_reset_sync.*/RESET_B]
-
-# The core reset clears the link side's reset synchronizer at any time.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_payload_fifo.u_wr_reset_sync.*/RESET_B]
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_payload_fifo.u_wr_reset_sync.*/RESET_B]
-
 # HEADER QUEUE
 # Gray-coded write pointer into the link side, through its two-flop synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_header_queue.u_wr_pointer_sync.meta*/D]
@@ -35,14 +27,6 @@ set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_header_queue.u_
 # synchronizer, so the word has been steady for two link cycles.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_header_queue.g_entry*] -to [get_clocks clk_link]
 set_false_path -hold -from [get_cells u_header_queue.g_entry*] -to [get_clocks clk_link]
-
-# The link reset clears the core side's reset synchronizer at any time.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_link] -to [get_pins u_header_queue.u_rd_reset_sync.*/RESET_B]
-set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_header_queue.u_rd_reset_sync.*/RESET_B]
-
-# The core reset clears the link side's reset synchronizer at any time.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_header_queue.u_wr_reset_sync.*/RESET_B]
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_header_queue.u_wr_reset_sync.*/RESET_B]
 
 # RECEIVE FIFO
 # Gray-coded write pointer into the core side, through its two-flop synchronizer.
@@ -58,13 +42,16 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_receive_fifo.u_
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_receive_fifo.g_entry*] -to [get_clocks clk_core]
 set_false_path -hold -from [get_cells u_receive_fifo.g_entry*] -to [get_clocks clk_core]
 
-# The core reset clears the link side's reset synchronizer at any time.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_receive_fifo.u_rd_reset_sync.*/RESET_B]
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_receive_fifo.u_rd_reset_sync.*/RESET_B]
-
-# The link reset clears the core side's reset synchronizer at any time.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_link] -to [get_pins u_receive_fifo.u_wr_reset_sync.*/RESET_B]
-set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_receive_fifo.u_wr_reset_sync.*/RESET_B]
+# RESETS BETWEEN THE CORE AND LINK DOMAINS
+# Each domain sees the other's synchronized reset through one two-flop synchronizer. The same
+# reset net clears the other side's FIFO pointers, and the FIFOs rely on the flush coming no
+# later than a read pointer change and at most one cycle after a write pointer change that the
+# reset makes. That holds while the net reaches this synchronizer well within one period of its
+# clock after it reaches the pointers, so half of the faster period bounds it.
+set_max_delay [expr {$crossing_bound / 2.0}] -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_core_reset_at_link.meta*/D]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_core_reset_at_link.meta*/D]
+set_max_delay [expr {$crossing_bound / 2.0}] -ignore_clock_latency -from [get_clocks clk_link] -to [get_pins u_link_reset_at_core.meta*/D]
+set_false_path -hold -from [get_clocks clk_link] -to [get_pins u_link_reset_at_core.meta*/D]
 
 # PACKET END COUNT
 # Gray-coded count of the packets whose last word the link port accepted, into the core side
@@ -97,6 +84,10 @@ set_false_path -hold -from [get_cells u_register_crossing.read_data*] -to [get_c
 # Each core event flips a toggle that the fabric side synchronizes and compares.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_register_crossing.u_event_sync.meta*/D]
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_register_crossing.u_event_sync.meta*/D]
+
+# The fabric side's synchronized toggles come back to the core, through a two-flop synchronizer.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_pins u_register_crossing.u_event_return_sync.meta*/D]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_pins u_register_crossing.u_event_return_sync.meta*/D]
 
 # ASYNCHRONOUS RESETS
 # A reset port is asserted at any time, and its assertion clears its flops at once: the minimum

@@ -94,8 +94,6 @@ module ahb_registers #(
       data_address    <= 10'd0;
       ahb_hrdata      <= 32'd0;
       core_request    <= 1'b0;
-      core_write      <= 1'b0;
-      core_address    <= 10'd0;
     end else begin
       case (state)
         STATE_CORE_WAIT_LOW: begin
@@ -122,8 +120,6 @@ module ahb_registers #(
         default: begin
           if (transfer) begin
             data_address <= word_address;
-            core_write   <= ahb_hwrite;
-            core_address <= word_address;
             ahb_hrdata   <= fabric_value;
             if (!word_size || (core_side && core_in_reset)) begin
               state <= STATE_ERROR_FIRST;
@@ -142,9 +138,26 @@ module ahb_registers #(
     end
   end
 
-  // Write data is valid from the first data phase cycle and held through wait states
+  // ACCESS INTO THE CORE
+  // The core can decode an access in any cycle until it has seen the request drop, and a fabric
+  // reset drops the request at once. Address, direction and write data therefore have no reset.
+  // They load only at a transfer, which the bus presents only while no core access is in
+  // progress, and never while the fabric is in reset.
+  logic data_phase;
+
   always_ff @(posedge clk) begin
-    if (state == STATE_CORE_WAIT_LOW) begin
+    if (transfer && rst_n) begin
+      core_write   <= ahb_hwrite;
+      core_address <= word_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_phase <= transfer & rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_phase) begin
       core_write_data <= ahb_hwdata[16:0];
     end
   end

@@ -4,12 +4,12 @@ module async_fifo #(
   parameter int DEPTH = 8,
   localparam int ADDR_BITS = $clog2(DEPTH)
 ) (
-  input  logic                 scan_mode,
   input  logic                 scan_en,
 
   // WRITE SIDE
   input  logic                 wr_clk,
   input  logic                 wr_rst_n,
+  input  logic                 wr_peer_reset,   // read side's reset, synchronized to wr_clk
   input  logic                 wr_valid,
   output logic                 wr_ready,
   input  logic [WIDTH-1:0]     wr_data,
@@ -19,6 +19,7 @@ module async_fifo #(
   // READ SIDE
   input  logic                 rd_clk,
   input  logic                 rd_rst_n,
+  input  logic                 rd_peer_reset,   // write side's reset, synchronized to rd_clk
   output logic                 rd_valid,
   input  logic                 rd_ready,
   output logic [WIDTH-1:0]     rd_data,
@@ -27,45 +28,38 @@ module async_fifo #(
 );
 
   // SIDE RESETS
-  // A reset of either side empties both: each side is also held in reset while
-  // the other side is, and leaves it two of its own cycles after the other does.
-  logic rd_reset_seen_n;
-  logic wr_reset_seen_n;
-  logic wr_side_rst_n;
-  logic rd_side_rst_n;
-
-  sync_2ff u_rd_reset_sync (
-    .clk   (wr_clk),
-    .rst_n (rd_rst_n),
-    .d     (1'b1),
-    .q     (rd_reset_seen_n)
-  );
-
-  sync_2ff u_wr_reset_sync (
-    .clk   (rd_clk),
-    .rst_n (wr_rst_n),
-    .d     (1'b1),
-    .q     (wr_reset_seen_n)
-  );
-
-  assign wr_side_rst_n = wr_rst_n & (rd_reset_seen_n | scan_mode);
-  assign rd_side_rst_n = rd_rst_n & (wr_reset_seen_n | scan_mode);
+  // A reset of either side empties both. Each side sees the other's reset only through a
+  // two-flop synchronizer outside, and a pointer that the other side's reset clears must not
+  // act here before that flush. The read pointer therefore passes one register more than the
+  // synchronizer, and a word that the write pointer brings in just before the flush waits in
+  // the output register, whose valid the flush masks before any reader can take the word.
+  assign wr_flush = ~wr_rst_n | wr_peer_reset;
+  assign rd_flush = ~rd_rst_n | rd_peer_reset;
 
   // WRITE POINTER
   logic [ADDR_BITS:0] rd_gray;
   logic [ADDR_BITS:0] wr_binary;
   logic [ADDR_BITS:0] wr_gray;
   logic [ADDR_BITS:0] wr_binary_next;
+  logic [ADDR_BITS:0] rd_gray_resolved;
   logic [ADDR_BITS:0] rd_gray_synced;
   logic [ADDR_BITS:0] rd_binary_synced;
   logic               wr_accept;
 
   sync_2ff #(.WIDTH(ADDR_BITS + 1)) u_rd_pointer_sync (
     .clk   (wr_clk),
-    .rst_n (wr_side_rst_n),
+    .rst_n (wr_rst_n),
     .d     (rd_gray),
-    .q     (rd_gray_synced)
+    .q     (rd_gray_resolved)
   );
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      rd_gray_synced <= '0;
+    end else begin
+      rd_gray_synced <= rd_gray_resolved;
+    end
+  end
 
   always_comb begin
     rd_binary_synced[ADDR_BITS] = rd_gray_synced[ADDR_BITS];
@@ -78,17 +72,19 @@ module async_fifo #(
   assign wr_binary_next = wr_binary + (ADDR_BITS + 1)'(wr_accept);
   assign wr_level       = wr_binary - rd_binary_synced;
 
-  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
-    if (!wr_side_rst_n) begin
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
       wr_binary <= '0;
       wr_gray   <= '0;
       wr_ready  <= 1'b0;
-      wr_flush  <= 1'b1;
+    end else if (wr_peer_reset) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+      wr_ready  <= 1'b0;
     end else begin
       wr_binary <= wr_binary_next;
       wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
       wr_ready  <= (wr_binary_next - rd_binary_synced) != (ADDR_BITS + 1)'(DEPTH);
-      wr_flush  <= 1'b0;
     end
   end
 
@@ -129,10 +125,11 @@ module async_fifo #(
   logic [ADDR_BITS:0] wr_binary_synced;
   logic               memory_has_word;
   logic               load_output;
+  logic               output_valid;
 
   sync_2ff #(.WIDTH(ADDR_BITS + 1)) u_wr_pointer_sync (
     .clk   (rd_clk),
-    .rst_n (rd_side_rst_n),
+    .rst_n (rd_rst_n),
     .d     (wr_gray),
     .q     (wr_gray_synced)
   );
@@ -144,30 +141,35 @@ module async_fifo #(
     end
   end
 
-  assign memory_has_word  = load_gray != wr_gray_synced;
-  assign load_output      = memory_has_word & (~rd_valid | rd_ready);
+  assign memory_has_word  = ~rd_peer_reset & (load_gray != wr_gray_synced);
+  assign load_output      = memory_has_word & (~output_valid | rd_ready);
   assign load_binary_next = load_binary + (ADDR_BITS + 1)'(load_output);
   assign rd_binary_next   = rd_binary + (ADDR_BITS + 1)'(rd_valid & rd_ready);
-  assign rd_level         = (wr_binary_synced - load_binary) + (ADDR_BITS + 1)'(rd_valid);
+  assign rd_level         = (wr_binary_synced - load_binary) + (ADDR_BITS + 1)'(output_valid);
+  assign rd_valid         = output_valid & ~rd_peer_reset;
 
-  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
-    if (!rd_side_rst_n) begin
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
       load_binary <= '0;
       load_gray   <= '0;
       rd_binary   <= '0;
       rd_gray     <= '0;
-      rd_valid    <= 1'b0;
-      rd_flush    <= 1'b1;
+      output_valid <= 1'b0;
+    end else if (rd_peer_reset) begin
+      load_binary <= '0;
+      load_gray   <= '0;
+      rd_binary   <= '0;
+      rd_gray     <= '0;
+      output_valid <= 1'b0;
     end else begin
       load_binary <= load_binary_next;
       load_gray   <= load_binary_next ^ (load_binary_next >> 1);
       rd_binary   <= rd_binary_next;
       rd_gray     <= rd_binary_next ^ (rd_binary_next >> 1);
-      rd_flush    <= 1'b0;
       if (load_output) begin
-        rd_valid <= 1'b1;
+        output_valid <= 1'b1;
       end else if (rd_ready) begin
-        rd_valid <= 1'b0;
+        output_valid <= 1'b0;
       end
     end
   end

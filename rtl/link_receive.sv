@@ -62,10 +62,9 @@ module link_receive (
     end
   end
 
-  // The flush is taken at the clock so that the link reset stays the only
-  // asynchronous load. Its rise is asynchronous, so the first sample may be
-  // late by a cycle, and lrx_ready falls within two link cycles of a core
-  // reset. A word taken in that time is dropped by port_valid.
+  // A core reset reaches the flush through the link side's synchronizer, so
+  // lrx_ready falls two or three link edges after the core reset is first
+  // sampled. A word taken before then is emptied with the FIFO.
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       lrx_ready <= 1'b0;

@@ -310,16 +310,28 @@ module register_crossing
   assign fabric_link_in_reset = ~domains_released[1];
 
   // EVENT TOGGLES
+  // An event sets its pending bit, and a pending bit flips the event's toggle only once the
+  // fabric side's copy of the toggle has come back, so that every level is held until the
+  // fabric has sampled it. Events close together merge into one flip.
+  logic [3:0] event_valid;
+  logic [3:0] event_pending;
   logic [3:0] event_toggle;
+  logic [3:0] event_returned;
+  logic [3:0] event_send;
   logic [3:0] event_seen;
   logic [3:0] event_synchronized;
   logic [3:0] event_changed;
 
+  assign event_valid = {frame_done_valid, crc_error_valid, ack_drop_valid, line_drop_valid};
+  assign event_send  = (event_pending | event_valid) & ~(event_toggle ^ event_returned);
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      event_toggle <= 4'd0;
+      event_pending <= 4'd0;
+      event_toggle  <= 4'd0;
     end else begin
-      event_toggle <= event_toggle ^ {frame_done_valid, crc_error_valid, ack_drop_valid, line_drop_valid};
+      event_pending <= (event_pending | event_valid) & ~event_send;
+      event_toggle  <= event_toggle ^ event_send;
     end
   end
 
@@ -328,6 +340,14 @@ module register_crossing
     .rst_n (1'b1),
     .d     (event_toggle),
     .q     (event_synchronized)
+  );
+
+  // Not reset, so that after a core reset a toggle waits until the fabric has followed it to 0
+  sync_2ff #(.WIDTH(4)) u_event_return_sync (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (event_synchronized),
+    .q     (event_returned)
   );
 
   // A core reset clears the toggles, which is no event. Changes are taken one cycle late, so that

@@ -81,6 +81,30 @@ module usb3_video
 
   assign fabric_rst_n = rst_fabric_n | scan_mode;
 
+  // Each of the core and link domains sees the other's reset, assertion and release alike, only
+  // at its own clock edges, through one synchronizer that every crossing of the domain shares.
+  logic core_released_at_link;
+  logic link_released_at_core;
+  logic core_reset_at_link;
+  logic link_reset_at_core;
+
+  sync_2ff u_core_reset_at_link (
+    .clk   (clk_link),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_released_at_link)
+  );
+
+  sync_2ff u_link_reset_at_core (
+    .clk   (clk_core),
+    .rst_n (1'b1),
+    .d     (link_rst_n),
+    .q     (link_released_at_core)
+  );
+
+  assign core_reset_at_link = ~core_released_at_link;
+  assign link_reset_at_core = ~link_released_at_core;
+
   // CONFIGURATION AND STATUS
   logic [6:0]                   cfg_device_address;
   logic [15:0]                  cfg_stall_limit;
@@ -394,10 +418,10 @@ module usb3_video
     .WIDTH (74),
     .DEPTH (8)
   ) u_receive_fifo (
-    .scan_mode (scan_mode),
     .scan_en   (scan_en),
     .wr_clk    (clk_link),
     .wr_rst_n  (link_rst_n),
+    .wr_peer_reset (core_reset_at_link),
     .wr_valid  (rx_wr_valid),
     .wr_ready  (rx_wr_ready),
     .wr_data   (rx_wr_data),
@@ -405,6 +429,7 @@ module usb3_video
     .wr_flush  (rx_wr_flush),
     .rd_clk    (clk_core),
     .rd_rst_n  (core_rst_n),
+    .rd_peer_reset (link_reset_at_core),
     .rd_valid  (rx_rd_valid),
     .rd_ready  (rx_rd_ready),
     .rd_data   (rx_rd_data),
@@ -598,10 +623,10 @@ module usb3_video
     .WIDTH (protocol_pkg::HEADER_ENTRY_BITS),
     .DEPTH (4)
   ) u_header_queue (
-    .scan_mode (scan_mode),
     .scan_en   (scan_en),
     .wr_clk    (clk_core),
     .wr_rst_n  (core_rst_n),
+    .wr_peer_reset (link_reset_at_core),
     .wr_valid  (hq_wr_valid),
     .wr_ready  (hq_wr_ready),
     .wr_data   (hq_wr_data),
@@ -609,6 +634,7 @@ module usb3_video
     .wr_flush  (hq_wr_flush),
     .rd_clk    (clk_link),
     .rd_rst_n  (link_rst_n),
+    .rd_peer_reset (core_reset_at_link),
     .rd_valid  (hq_rd_valid),
     .rd_ready  (hq_rd_ready),
     .rd_data   (hq_rd_data),
@@ -620,10 +646,10 @@ module usb3_video
     .WIDTH (73),
     .DEPTH (32)
   ) u_payload_fifo (
-    .scan_mode (scan_mode),
     .scan_en   (scan_en),
     .wr_clk    (clk_core),
     .wr_rst_n  (core_rst_n),
+    .wr_peer_reset (link_reset_at_core),
     .wr_valid  (pf_wr_valid),
     .wr_ready  (pf_wr_ready),
     .wr_data   (pf_wr_data),
@@ -631,6 +657,7 @@ module usb3_video
     .wr_flush  (pf_wr_flush),
     .rd_clk    (clk_link),
     .rd_rst_n  (link_rst_n),
+    .rd_peer_reset (core_reset_at_link),
     .rd_valid  (pf_rd_valid),
     .rd_ready  (pf_rd_ready),
     .rd_data   (pf_rd_data),

@@ -71,8 +71,8 @@ reason = "Gray-coded count of packets ended at the link port, one bit changes a 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_registers.core_request", "u_register_crossing.acknowledge", "u_register_crossing.event_toggle"]
-reason = "four-phase register request and acknowledge, and interrupt events as toggles, through two-flop synchronizers"
+from = ["u_ahb_registers.core_request", "u_register_crossing.acknowledge", "u_register_crossing.event_toggle", "u_register_crossing.u_event_sync.q"]
+reason = "four-phase register request and acknowledge, and interrupt events as toggles whose fabric copies come back before the next flip, through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"
@@ -82,7 +82,7 @@ reason = "FIFO words are written before the write pointer that covers them is sy
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_registers.core_address", "u_ahb_registers.core_write", "u_ahb_registers.core_write_data"]
-reason = "held by the fabric side from before the request rises until the acknowledge returns; the core samples them behind the synchronized request"
+reason = "held by the fabric side from before the request rises until the acknowledge returns, and kept through a fabric reset, which drops only the request; the core samples them behind the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -92,7 +92,7 @@ reason = "held by the core side from before the acknowledge rises until the requ
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n", "u_core_reset.stages", "u_link_reset.stages"]
-reason = "each reset asserts asynchronously and is released through a two-flop synchronizer in every domain that it clears or reports to"
+reason = "each reset asserts asynchronously in its own domain and is released through a two-flop synchronizer; the core and link domains and the fabric side see each other's reset, assertion and release alike, only through two-flop synchronizers, and the core reset also clears the link side's packet end count"
 
 # STRUCTURE
 [[allow]]
