@@ -93,7 +93,10 @@ if {$outline eq "base"} {
     set core_height [expr {$rows * $row_height}]
     set core_top    [expr {$core_bottom + $core_height}]
     set die_height  [expr {$core_top + $margin}]
-    set sites       [expr {round($core_area / $core_height / $site_width)}]
+
+    # The width was taken from the area at 60% for the derivative's release, and its outline is
+    # now fixed with its pin table. The floorplan check holds the utilization to 60 +/- 0.5%.
+    set sites       [expr {round((3611.00 - 2.0 * $core_left) / $site_width)}]
 }
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $core_left}]
