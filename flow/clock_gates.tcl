@@ -30,11 +30,22 @@ proc region_of {x} {
 # GATE COPIES
 # The tree builder balances the core tree to its slowest branch, and a gate whose registers lie
 # far apart needs a long branch of its own (one spread over 2.2 mm added 0.9 ns to the whole
-# core). A core clock gate whose registers spread wider than a bank column therefore gets a copy
-# for each further region that holds some of them, with the same enable and test enable. Every
-# gate and copy stands at the middle of its own registers, since the placer leaves some gates by
-# their enable logic up to 700 um away.
+# core, and payload FIFO entries spread over 600 um took 1.43 ns from gate to last register).
+# A core clock gate whose registers spread wider than half a bank column therefore gets a copy
+# for each further half region that holds some of them, with the same enable and test enable.
+# Every gate and copy stands at the middle of its own registers, since the placer leaves some
+# gates by their enable logic up to 700 um away.
 set column_pitch [expr {[lindex $column_starts 1] - [lindex $column_starts 0]}]
+set split_width  [expr {$column_pitch / 2}]
+set strong_gate  [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+proc half_region_of {x} {
+    set region [region_of $x]
+    set index  [lsearch $::region_names $region]
+    set start  [lindex $::region_starts $index]
+    set end    [expr {$index + 1 < [llength $::region_starts] ? [lindex $::region_starts $index+1] : [$::core xMax]}]
+    return [expr {$x < ($start + $end) / 2 ? "${region}_west" : "${region}_east"}]
+}
 set gates  0
 set split  0
 set copies 0
@@ -52,12 +63,12 @@ foreach inst [$block getInsts] {
     foreach iterm [$gated_net getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
-        dict lappend groups [region_of $x] $iterm
+        dict lappend groups [half_region_of $x] $iterm
         lappend members $iterm
         if {$west_x eq "" || $x < $west_x} { set west_x $x }
         if {$east_x eq "" || $x > $east_x} { set east_x $x }
     }
-    if {$east_x - $west_x <= $column_pitch} {
+    if {$east_x - $west_x <= $split_width} {
         set groups [dict create all $members]
     } else {
         incr split
@@ -91,11 +102,12 @@ foreach inst [$block getInsts] {
             incr sum_y $y
         }
         set count [llength $members]
+        $gate swapMaster $strong_gate
         $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
         $gate setPlacementStatus PLACED
     }
 }
-puts "CLOCK $gates core clock gates, $split spread wider than [expr {$column_pitch / $dbu}] um, $copies copies added"
+puts "CLOCK $gates core clock gates, $split spread wider than [expr {$split_width / $dbu}] um, $copies copies added"
 
 # SRAM CLOCK GATES
 # Each SRAM macro has a clock gate of its own that drives clk0 alone. The placer leaves it by

@@ -37,7 +37,7 @@ foreach inst $trunk_insts {
 set trunk_nets [lmap net $trunk_nets { get_nets [$net getName] }]
 set_dont_touch $trunk_nets
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 0.15
+clock_tree_synthesis -max_skew 0.15 -max_slew 0.22
 unset_dont_touch $trunk_nets
 
 # TAP ARRIVALS
@@ -76,8 +76,10 @@ foreach region $tap_regions {
 # own small buffers, so that once the gate is back beside its pin and sized for the edge, clk0
 # came up to 0.19 ns after the registers. Each gate is therefore tried in each size on each net
 # of its own polarity on the way back to its tap, and kept where clk0 comes nearest the
-# registers' mean late arrival with an edge of at most 0.15 ns. Builder cells that are left
-# driving nothing are removed.
+# registers' mean late arrival with an edge of at most 0.15 ns, also behind a clock delay
+# buffer beside it, since the grade's bank 0 gates found no feed within 0.13 ns of the mean.
+# A choice that spreads the core's clock pins more is not taken, since a long feed from a tap
+# slows the tap's whole tree. Builder cells that are left driving nothing are removed.
 set register_arrivals {}
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM)} continue
@@ -96,8 +98,25 @@ proc input_of {inst} {
         if {[$iterm isInputSignal]} { return $iterm }
     }
 }
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+}
 
+
+set core_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)" *] -filter "name == clk0"]
+foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match *lclkp* $master] && $master ne $::env(SRAM)} { lappend core_pins $pin }
+}
+proc core_spread {} {
+    set arrivals [lmap pin $::core_pins { get_property $pin arrival_max_rise }]
+    return [list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
 set sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 dict for {name location} $sram_gates {
     set gate [$block findInst $name]
     $gate setLocation {*}$location
@@ -116,27 +135,56 @@ dict for {name location} $sram_gates {
 
     set cell [get_cells [string map {[ \\[ ] \\]} $name]]
     set pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "name == GCLK"]] -filter "name == clk0"]
+    # A clock delay buffer beside the gate, on the gate's own feed, is one more choice.
+    lassign $location gate_x gate_y
+    set delay_net [odb::dbNet_create $block "${name}_delayed"]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] "${name}_delay"]
+    $delay setLocation [expr {$gate_x + [[$gate getMaster] getWidth]}] $gate_y
+    $delay setPlacementStatus PLACED
+    [output_of $delay] connect $delay_net
+    set delay_cell [get_cells [string map {\\ {} [ \\[ ] \\]} "${name}_delay"]]
     set best ""
     foreach feed $feeds {
-        $clock_input disconnect
-        $clock_input connect $feed
-        estimate_parasitics -placement
-        foreach size $sizes {
-            replace_cell $cell $size
-            if {[get_property $pin slew_max] > 0.15} continue
-            set error [expr {abs([get_property $pin arrival_max_rise] - $register_mean)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $size
-                set best_feed $feed
-                set best_error $error
+        foreach delay_master [concat none $delay_cells] {
+            [input_of $delay] disconnect
+            $clock_input disconnect
+            if {$delay_master eq "none"} {
+                $clock_input connect $feed
+            } else {
+                [input_of $delay] connect $feed
+                $clock_input connect $delay_net
+                replace_cell $delay_cell $delay_master
+            }
+            estimate_parasitics -placement
+            foreach size $sizes {
+                replace_cell $cell $size
+                if {[get_property $pin slew_max] > 0.15} continue
+                set error [expr {abs([get_property $pin arrival_max_rise] - $register_mean)}]
+                lassign [core_spread] skew
+                if {$best eq "" || $skew < $best_skew - 0.002 || ($skew < $best_skew + 0.002 && $error < $best_error)} {
+                    set best $size
+                    set best_feed $feed
+                    set best_delay $delay_master
+                    set best_skew $skew
+                    set best_error $error
+                }
             }
         }
     }
     if {$best eq ""} {
         error "clock_tree: no gate size gives [get_full_name $pin] an edge of 0.15 ns"
     }
+    [input_of $delay] disconnect
     $clock_input disconnect
-    $clock_input connect $best_feed
+    if {$best_delay eq "none"} {
+        $clock_input connect $best_feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+    } else {
+        [input_of $delay] connect $best_feed
+        $clock_input connect $delay_net
+        replace_cell $delay_cell $best_delay
+    }
     replace_cell $cell $best
 
     set net $built_feed
@@ -148,8 +196,8 @@ dict for {name location} $sram_gates {
         set net $next
     }
     estimate_parasitics -placement
-    puts [format "SRAM clock %s: %s on %s, %+.3f ns from the register mean of %.3f ns, edge %.3f ns" [get_full_name $pin] \
-        $best [$best_feed getName] [expr {[get_property $pin arrival_max_rise] - $register_mean}] $register_mean \
+    puts [format "SRAM clock %s: %s on %s%s, %+.3f ns from the register mean of %.3f ns, edge %.3f ns" [get_full_name $pin] \
+        $best [$best_feed getName] [expr {$best_delay eq "none" ? "" : " behind $best_delay"}] [expr {[get_property $pin arrival_max_rise] - $register_mean}] $register_mean \
         [get_property $pin slew_max]]
 }
 
@@ -161,26 +209,9 @@ dict for {name location} $sram_gates {
 # builder's skew bound from the core mean is tried in each size on each net of its own polarity
 # back to its tap, and the registers of a leaf are also tried on its feeding net. The choice
 # with the least core skew is kept, the branch's own distance from the mean deciding within
-# 2 ps, as long as no clock pin edge of the branch or its feeding net exceeds 0.15 ns. The
-# compact derivative allows the built branch's own edge, to within 1 ps, where that is slower.
-# There a leaf edge of 0.186 ns below a buf_2 barred every size of that buf_2 and left 24
-# registers 0.2 ns late. The released levels keep the fixed limit, which gives their layouts
-# as released.
-set core_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)" *] -filter "name == clk0"]
-foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match *lclkp* $master] && $master ne $::env(SRAM)} { lappend core_pins $pin }
-}
-proc core_spread {} {
-    set arrivals [lmap pin $::core_pins { get_property $pin arrival_max_rise }]
-    return [list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
-        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
-}
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-}
+# 2 ps, as long as no clock pin edge of the branch or its feeding net exceeds 0.15 ns, or the
+# built branch's own edge, to within 1 ps, where that is slower. A fixed 0.15 ns once barred
+# every size of a buf_2 above a leaf edge of 0.186 ns and left 24 registers 0.2 ns late.
 proc move_sinks {sinks net} {
     foreach iterm $sinks {
         $iterm disconnect
@@ -274,7 +305,7 @@ foreach name $chained {
         } else {
             replace_cell $cell $master
         }
-        if {$best eq ""} { set edge_limit [expr {$::env(OUTLINE) eq "compact" ? max(0.15, $slew + 0.001) : 0.15}] }
+        if {$best eq ""} { set edge_limit [expr {max(0.15, $slew + 0.001)}] }
         if {$slew > $edge_limit && $best ne ""} continue
         if {$best eq "" || $skew < $best_skew - 0.002 || ($skew < $best_skew + 0.002 && $error < $best_error)} {
             set best $choice
@@ -305,6 +336,117 @@ foreach name $chained {
     puts [format "CLOCK chained buffer %s, %d clock pins %.3f ns from the mean: %s %s as %s, core skew %.3f to %.3f ns" $name \
         [llength $pins] $stray [expr {$kind eq "join" ? "joined to" : "fed from"}] [$feed getName] $size $skew_before \
         [lindex [core_spread] 0]]
+}
+
+# CORE CLOCK GATES
+# The builder sizes each core clock gate by its load, and the earliest and latest registers
+# then sit behind gates: on the grade's first tree a 0.5 ns gate led the latest branch, 0.34 ns
+# of skew in all. Each core gate whose registers stray more than the bound above from the core
+# mean is tried in each size, in order of stray, under the same rule as a chained buffer.
+set gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set core_pin_names [dict create]
+foreach pin $core_pins { dict set core_pin_names [get_full_name $pin] 1 }
+set gate_trials {}
+lassign [core_spread] skew_before mean
+foreach inst [$block getInsts] {
+    if {![string match *lclkp* [[$inst getMaster] getName]]} continue
+    if {[dict exists $sram_gates [$inst getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set pins [clock_pins_below $gated]
+    if {![llength $pins] || ![dict exists $core_pin_names [get_full_name [lindex $pins 0]]]} continue
+    set stray [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin arrival_max_rise] - $mean)} }]]
+    if {$stray > $least_stray} { lappend gate_trials [list [$inst getName] $stray] }
+}
+foreach trial [lsort -real -decreasing -index 1 $gate_trials] {
+    lassign $trial name stray
+    set inst [$block findInst $name]
+    set cell [get_cells [string map {\\ {} [ \\[ ] \\]} $name]]
+    set master [[$inst getMaster] getName]
+    set pins [clock_pins_below [[$inst findITerm GCLK] getNet]]
+    lassign [core_spread] skew_before mean
+    set results {}
+    foreach size $gate_sizes {
+        replace_cell $cell $size
+        estimate_parasitics -placement
+        lassign [core_spread] skew
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        set error [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin arrival_max_rise] - $mean)} }]]
+        if {$size eq $master} { set edge_limit [expr {max(0.15, $slew + 0.001)}] }
+        lappend results [list $size $skew $slew $error]
+    }
+    set best ""
+    foreach result $results {
+        lassign $result size skew slew error
+        if {$slew > $edge_limit && $size ne $master} continue
+        if {$best eq "" || $skew < $best_skew - 0.002 || ($skew < $best_skew + 0.002 && $error < $best_error)} {
+            set best $size
+            set best_skew $skew
+            set best_error $error
+        }
+    }
+    replace_cell $cell $best
+    estimate_parasitics -placement
+    puts [format "CLOCK gate %s, %d clock pins %.3f ns from the mean: %s, core skew %.3f to %.3f ns" $name \
+        [llength $pins] $stray $best $skew_before [lindex [core_spread] 0]]
+}
+
+# EARLY LEAVES
+# A leaf, or an SRAM gate, whose clock pins all come more than the bound above before the core
+# mean gets a buffer in front of it, in the size that brings the core skew lowest, its own
+# distance from the mean deciding within 2 ps, or none if no size helps. On the grade's first
+# tree the pixel input registers under the west tap came 0.15 ns before the mean.
+set delay_sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+lassign [core_spread] skew_before mean
+set early {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] && ![dict exists $sram_gates [$inst getName]]} continue
+    set pins [clock_pins_below [[output_of $inst] getNet]]
+    if {![llength $pins] || ![dict exists $core_pin_names [get_full_name [lindex $pins 0]]]} continue
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    if {$latest < $mean - $least_stray} { lappend early [list [$inst getName] [expr {$mean - $latest}]] }
+}
+foreach leaf [lsort -real -decreasing -index 1 $early] {
+    lassign $leaf name lead
+    set inst [$block findInst $name]
+    set leaf_input [expr {[dict exists $sram_gates $name] ? [$inst findITerm CLK] : [input_of $inst]}]
+    set feed [$leaf_input getNet]
+    set pins [clock_pins_below [[output_of $inst] getNet]]
+    lassign [core_spread] best_skew mean
+    set best_error [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin arrival_max_rise] - $mean)} }]]
+    set skew_before $best_skew
+    set best ""
+    lassign [$inst getLocation] x y
+    set delay_net [odb::dbNet_create $block "${name}_held_net"]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_sizes 0]] "${name}_held"]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [input_of $delay] connect $feed
+    [output_of $delay] connect $delay_net
+    $leaf_input disconnect
+    $leaf_input connect $delay_net
+    set delay_cell [get_cells [string map {\\ {} [ \\[ ] \\]} "${name}_held"]]
+    foreach size $delay_sizes {
+        replace_cell $delay_cell $size
+        estimate_parasitics -placement
+        lassign [core_spread] skew
+        set error [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin arrival_max_rise] - $mean)} }]]
+        if {$skew < $best_skew - 0.002 || ($skew < $best_skew + 0.002 && $error < $best_error)} {
+            set best $size
+            set best_skew $skew
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        $leaf_input disconnect
+        $leaf_input connect $feed
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+    } else {
+        replace_cell $delay_cell $best
+    }
+    estimate_parasitics -placement
+    puts [format "CLOCK early leaf %s, %d clock pins %.3f ns before the mean: %s, core skew %.3f to %.3f ns" $name \
+        [llength $pins] $lead [expr {$best eq "" ? "no buffer" : "behind $best"}] $skew_before [lindex [core_spread] 0]]
 }
 
 # The spare flops are kept from repair again.
