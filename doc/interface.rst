@@ -834,10 +834,13 @@ Resets
 
 A reset of one domain alone empties both sides of every crossing that it
 touches. The header queue, the payload FIFO and the receive FIFO each empty
-both their sides as soon as either side's reset is asserted, whatever their
-pointers hold, the wrap slot included: each side watches the other's reset
-through a synchronizer that the reset clears at once, so neither side ever
-sees the other's pointer jump, and no stale word is read after the reset.
+the side in reset at once and the other side when that side's two-flop
+synchronizer shows the reset, two or three of its own cycles later,
+whatever their pointers hold, the wrap slot included. The side in reset
+clears its pointers at once. The other side takes a read pointer through
+one register more than the reset and holds back a word that a write pointer
+shows just before the flush, so neither side acts on the other's pointer
+jump, and no stale word is read after the reset.
 The one state that outlives a link reset is the count of packets accepted
 at the link port, which only ``rst_core_n`` clears (see below). While a
 domain is in reset, no port in front of it accepts a transfer.
@@ -859,13 +862,13 @@ domain is in reset, no port in front of it accepts a transfer.
      - ``ltx_valid`` low at once, and an open packet is cut without a closing word. Packets launched but not sent are lost, and the host's retry brings them again. An NRDY, a data packet with EOB or an ERDY whose last word was not accepted on ``ltx`` is lost, and Flow control gives what its stream then owes.
      - no effect
    * - ``lrx_``
-     - ``lrx_ready`` low from at most 3 link cycles after assertion. The receive FIFO is emptied.
+     - ``lrx_ready`` low from at most 4 link cycles after assertion. The receive FIFO is emptied.
      - ``lrx_ready`` low. The receive FIFO is emptied.
      - no effect
    * - ``ahb_``
      - Fabric-side registers as usual. Core-side accesses end with ERROR, STATUS[0] reads 1, and core-side registers return to their reset values.
      - All registers as usual. STATUS[1] reads 1.
-     - ``ahb_hreadyout`` high, ``ahb_hresp`` low, and no transfer is taken. A pending core-side write may or may not take effect.
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` low, and no transfer is taken. A pending core-side write may or may not take effect, and if it does, it takes effect with its own address and data.
    * - ``irq``
      - IRQ_STATUS[3] is set when the core domain leaves reset.
      - IRQ_STATUS[3] is set when the link domain leaves reset.
@@ -937,8 +940,8 @@ reset             seen by                            minimum  clk_core   clk_lin
                   (register crossing, STATUS[0])
 ``rst_link_n``    core (both crossings), fabric      80 ns    7 cycles   5 cycles  4 cycles
                   (STATUS[1])
-``rst_fabric_n``  core (register crossing, event     60 ns    5 cycles   4 cycles  3 cycles
-                  toggles)
+``rst_fabric_n``  core (request of the register      60 ns    5 cycles   4 cycles  3 cycles
+                  crossing)
 ================  =================================  =======  =========  ========  ==========
 
 The core cycles are those of the 79 MHz grade; at 100 MHz the 80 ns are
@@ -960,8 +963,8 @@ port               first transfer after release
 =================  =====================================================================
 ``pix_``           ``pix_tready`` rises at E3 of ``clk_core``, so the first beat is
                    taken at E4.
-``lrx_``           ``lrx_ready`` rises at E4 of ``clk_link``, so the first word is taken
-                   at E5, provided the core domain is out of reset.
+``lrx_``           ``lrx_ready`` rises at E3 of ``clk_link``, so the first word is taken
+                   at E4, provided the core domain is out of reset.
 ``ltx_``           ``ltx_valid`` can rise at E3 of ``clk_link``.
 ``lrx_`` (core     After a core reset alone, ``lrx_ready`` is high again at most 7 link
 reset)             cycles after ``rst_core_n`` rises.
@@ -1058,9 +1061,9 @@ functional meaning. Functional operation needs ``scan_mode`` = 0 and
 Revisions
 ---------
 
-This note describes revisions A1 and B0, whose function is the same. A0
-differs from them in the value of ID and in the events that set
-IRQ_STATUS[3], and in nothing else.
+This note describes revision B1. A1 and B0 differ from it in the three
+faults that B1 mends, and A0 also in the value of ID and in the events
+that set IRQ_STATUS[3].
 
 .. list-table::
    :header-rows: 1
@@ -1078,8 +1081,12 @@ IRQ_STATUS[3], and in nothing else.
    * - B0
      - 32'h5556_0002
      - Respin of all layers with A1's function and no change at the ports or in the registers. The changes are in power, the clock tree, the antenna diodes at the input pins, the supply grid and the placement of the register block.
+   * - B1
+     - 32'h5556_0002
+     - Respin of all layers with three faults mended. The header-only payload of a one-beat start-of-frame line carries its own frame's FID and presentation time, interrupt events close together no longer cancel, and each domain sees another domain's reset only at its own clock edges (see Resets).
 
-A driver written for A0 runs unchanged on A1 and B0, because no register
-bit was added and the link domain's event uses IRQ_STATUS[3], which such a
-driver already handles. B0 keeps A1's ID because ID names the register
-interface, and the SoC's own revision register tells the silicon apart.
+A driver written for A0 runs unchanged on A1, B0 and B1, because no
+register bit was added and the link domain's event uses IRQ_STATUS[3],
+which such a driver already handles. B0 and B1 keep A1's ID because ID
+names the register interface, and the SoC's own revision register tells
+the silicon apart.

@@ -70,7 +70,8 @@ each other, and only these paths cross:
   (32 words), Gray-coded pointers with two-flop synchronizers
 * link to core: receive FIFO (8 words), built the same way
 * fabric and core: register accesses through a request and acknowledge
-  handshake, interrupt events as toggles
+  handshake, interrupt events as toggles, each returned to the core before
+  the next flip
 * reset state: each domain's synchronized reset into the domains that must
   see it (``sync_2ff``), for the crossing flush and the STATUS bits
 * link to core: the count of packets whose last word the link port accepted
@@ -312,13 +313,17 @@ registers behind the parser's hold gate lay between x = 1,817 and
 4,022 um, that gated branch took 2.1 ns, and the core insertion came out at
 3.98 ns (4.26 ns when that layout is rebuilt with the present tools).
 
-Every core clock gate whose registers spread wider than one bank column
-(763 um) is therefore copied into each region that holds some of them. Each
-copy keeps the gate's enable and test enable, drives only the registers of
-its region and is placed at their centroid. A gated branch then never spans
-more than a region, so its delay no longer depends on where the placer puts
-the registers. On the present netlist this adds 17 gates (11 gates are
-spread).
+Every core clock gate whose registers spread wider than half a bank column
+(381 um) is therefore copied into each half region that holds some of them.
+Each copy keeps the gate's enable and test enable, drives only the
+registers of its half region and is placed at their centroid. A gated
+branch then never spans more than half a region, so its delay no longer
+depends on where the placer puts the registers. A copy by whole regions
+(763 um) left the payload FIFO's entry gates, whose registers the mended
+RTL's placement gathered east of bank 3, 1.43 ns from gate to last
+register, and every level's tree about 0.5 ns later than 3.0 ns. Every core
+gate starts as an ``sdlclkp_4``, and the builder aims at a 0.22 ns edge at
+the registers, which the released trees reached.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -680,17 +685,17 @@ decides the depth. In the worst case it is:
 =================================================================  ========
 step                                                               time
 =================================================================  ========
-link takes a word, read pointer seen by the core (3 core cycles)   38.0 ns
+link takes a word, read pointer seen by the core (4 core cycles)   50.6 ns
 read controller issues the request (1 core cycle)                  12.7 ns
 request to payload FIFO, bank 0 (16 core cycles)                   202.5 ns
 write pointer seen by the link side (3 link cycles)                48.0 ns
-total                                                              301.2 ns
+total                                                              313.8 ns
 =================================================================  ========
 
-This is 18.8 link cycles (16.2 in the best case), so at one word per link
-cycle the loop ties up 19 words. With 32 words the link side still sees at
-least 13 words ahead of it. A bank switch costs at most six core cycles of
-hold-off (4.7 link cycles), which leaves 8 words. With 16 words, as first
+This is 19.6 link cycles (17.0 in the best case), so at one word per link
+cycle the loop ties up 20 words. With 32 words the link side still sees at
+least 12 words ahead of it. A bank switch costs at most six core cycles of
+hold-off (4.7 link cycles), which leaves 7 words. With 16 words, as first
 planned, the loop could not be covered and every packet boundary waited for
 the release threshold.
 
@@ -758,8 +763,9 @@ be lost at the port while ``ltx_ready`` is low (faults F1 and F2 of release
   would run one ahead of the core's table for good.
 * The count is not cleared by the link reset. It is cleared by the core
   reset as the link domain sees it, through a ``sync_2ff`` that the core
-  reset clears at once, like each FIFO side watching the other's reset. The
-  core side's two synchronizer flops are cleared by the core reset alone.
+  reset clears at once. Only the count's own flops take that clear, and
+  nothing else in the link domain reads them. The core side's two
+  synchronizer flops are cleared by the core reset alone.
 * The core writes a tag for every packet at its launch into the
   packetizer (stream, and whether the packet is an NRDY, a data packet with
   EOB or an ERDY) into an 8-entry table, with a 4-bit write count. The
@@ -770,9 +776,9 @@ be lost at the port while ``ltx_ready`` is low (faults F1 and F2 of release
   ended.
 * A link reset empties the header queue and the payload FIFO, and ``ltx``
   accepts nothing while the link domain is in reset, so the count stops
-  when ``rst_link_n`` is asserted. The core sees the link domain in reset
-  at once and its release two to three core cycles after ``rst_link_n``
-  rises, so when the core-side flush ends the synchronizer has carried the
+  when ``rst_link_n`` is asserted. The core sees the link domain's reset
+  and its release two to three core cycles after each, so when the
+  core-side flush ends the synchronizer has carried the
   stopped count for at least two core cycles and it is final. In that
   cycle the core resolves the open tags. Each stream keeps one bit of the
   host's flow-control state as the ended packets show it: a tag of an
@@ -929,8 +935,11 @@ Reset-port bounds
 
 Every crossing between registers keeps the bound of one period of the
 faster clock of the mode (``crossing_bound``): the Gray pointers, the FIFO
-words behind them, the register handshake and its held data, the interrupt
-toggles, and each domain's synchronized reset into the other domains. The
+words behind them, the register handshake and its held data, and the
+interrupt toggles and their return. The core and link domains' synchronized
+resets into each other take half of it, because a FIFO side relies on the
+flush coming no later than a read pointer change that the reset makes and at
+most one cycle after a write pointer change. The
 two asynchronous reset ports had the same bound, which at 10 ns is shorter
 than ``rst_link_n``'s own input delay of 8.0 ns plus the path.
 
@@ -1051,7 +1060,14 @@ Skew is held to 0.25 ns. The tree is built so (r30):
   mean is then re-fed and resized on its own branch back to the tap, or its
   registers are joined to the feeding net, whichever leaves the least core
   skew (r35). A weak buffer at the head of a long, sparse branch is where
-  the placement estimate and the routed wire part most.
+  the placement estimate and the routed wire part most. A choice may keep
+  the built branch's own edge where that is above 0.15 ns.
+* Each core clock gate whose registers stray more than 75 ps from the mean
+  is then tried in each size, and each leaf or SRAM gate whose clock pins
+  all come more than 75 ps early gets a buffer in front of it, where that
+  lowers the core skew. An SRAM gate may also sit behind a clock delay
+  buffer (``clkdlybuf4s``), and no SRAM choice may spread the core's clock
+  pins more (r43).
 
 Pins
 ~~~~
@@ -1217,7 +1233,9 @@ utilization        60.0%                   46.3%
 
 The die is 23% smaller than the base's and within the 4.55 mm2 that the
 limits allow. The pin table is written for this frozen outline, and the
-floorplan stops if the die moves.
+floorplan stops if the die moves. The width is kept at 3,611.00 um as the
+synthesized area changes, and the floorplan check holds the utilization
+to 60% within 0.5 points.
 
 Regions
 ~~~~~~~
@@ -1280,10 +1298,8 @@ builder had left at the head of a branch in bank 2's tree, behind which
 the SRAM step had also put bank 2's high-word gate, held 24 registers
 0.2 ns late. The chained-buffer step would have resized it, but its leaf
 edge of 0.186 ns was above the fixed 0.15 ns limit in every choice, the
-built one included, so no choice could win. For the derivative the step
-allows the built branch's own edge to within 1 ps, and the routed skew is
-0.234 ns (r40). The base, the ECO revision and the grade keep the fixed
-limit, under which their layouts are as released.
+built one included, so no choice could win. The step therefore allows the
+built branch's own edge to within 1 ps, on every level.
 
 Power grid
 ~~~~~~~~~~
