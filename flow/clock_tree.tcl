@@ -449,6 +449,46 @@ foreach leaf [lsort -real -decreasing -index 1 $early] {
         [llength $pins] $lead [expr {$best eq "" ? "no buffer" : "behind $best"}] $skew_before [lindex [core_spread] 0]]
 }
 
+# LEAF EDGES
+# Sign-off holds register clock pins to a 150 ps edge at the typical corner, about 0.23 ns at
+# the slow one, and the builder's 0.22 ns aim let a few leaves reach 0.238 ns once routed,
+# where this estimate read at most 0.21 ns. Each builder buffer whose registers see an
+# estimated edge above 0.19 ns at the slow corner takes the smallest larger size that brings
+# them below it, or the one that comes nearest, as long as the core skew does not grow.
+set edge_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set edge_limit_ns 0.19
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match *inv* [[$inst getMaster] getName]]} continue
+    set pins [register_pins [[[output_of $inst] getNet] getITerms]]
+    if {![llength $pins]} continue
+    set edge [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+    if {$edge <= $edge_limit_ns} continue
+    set name [$inst getName]
+    set cell [get_cells [string map {\\ {} [ \\[ ] \\]} $name]]
+    set before [[$inst getMaster] getName]
+    set built_width [[$inst getMaster] getWidth]
+    set built_edge $edge
+    lassign [core_spread] skew_before
+    set best $before
+    set best_edge $edge
+    foreach size $edge_sizes {
+        if {[[[ord::get_db] findMaster $size] getWidth] <= $built_width} continue
+        replace_cell $cell $size
+        estimate_parasitics -placement
+        set edge [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        lassign [core_spread] skew
+        if {$skew <= $skew_before + 0.002 && $edge < $best_edge} {
+            set best $size
+            set best_edge $edge
+        }
+        if {$best_edge <= $edge_limit_ns} break
+    }
+    replace_cell $cell $best
+    estimate_parasitics -placement
+    puts [format "CLOCK leaf edge %s, %d clock pins: %.3f ns as %s, %.3f ns as %s, core skew %.3f to %.3f ns" $name \
+        [llength $pins] $built_edge $before $best_edge $best $skew_before [lindex [core_spread] 0]]
+}
+
 # The spare flops are kept from repair again.
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }

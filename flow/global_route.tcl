@@ -30,6 +30,11 @@ report_clock_slacks
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05 -hold_missed_only
+
+# Timing repair can leave a buffer driving a long net, and the extracted wire reads slower
+# than this estimate: one such net reached 1.079 ns against the 1 ns limit at sign-off. A
+# last pass with a 20% slew margin buffers such nets.
+repair_design -slew_margin 20
 detailed_placement
 check_placement -verbose
 global_connect
