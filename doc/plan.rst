@@ -318,12 +318,9 @@ Every core clock gate whose registers spread wider than half a bank column
 Each copy keeps the gate's enable and test enable, drives only the
 registers of its half region and is placed at their centroid. A gated
 branch then never spans more than half a region, so its delay no longer
-depends on where the placer puts the registers. A copy by whole regions
-(763 um) left the payload FIFO's entry gates, whose registers the mended
-RTL's placement gathered east of bank 3, 1.43 ns from gate to last
-register, and every level's tree about 0.5 ns later than 3.0 ns. Every core
-gate starts as an ``sdlclkp_4``, and the builder aims at a 0.22 ns edge at
-the registers, which the released trees reached.
+depends on where the placer puts the registers (r43). Every core gate
+starts as an ``sdlclkp_4``, and the builder aims at a 0.22 ns edge at the
+registers.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
