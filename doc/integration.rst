@@ -613,8 +613,8 @@ shorter than the base's. With each SRAM at 6 mW and every strap end held
 ideal, sign-off's ir check gives a static drop of at most 0.327% (5.89 mV,
 run r44), so 2.67% of the
 specification's 3% is left to the top level. The worst supply element is a
-via4 cut on ``VGND`` at 56.2% of its limit (``scripts/check_current_density.py``,
-r40). The same caveat on a difference of potential between the two ends
+via4 cut on ``VGND`` at 56.5% of its limit (``scripts/check_current_density.py``,
+r44). The same caveat on a difference of potential between the two ends
 holds.
 
 The core clock's insertion delay at the slow corner is 2.708 to 2.912 ns

@@ -64,14 +64,36 @@ first layouts               2.967 to 3.310 ns,      insertion 3.463 ns,     not 
                             skew 0.343 ns           skew 0.385 ns
 commit 982eaa2              2.713 to 2.870 ns,      2.734 to 2.950 ns,      2.699 to 2.902 ns,
                             skew 0.157 ns           skew 0.215 ns           skew 0.203 ns
-``clk_link`` skew           0.048 ns                0.076 ns                0.147 ns
+commit 312acbf              2.712 to 2.884 ns,      2.724 to 2.990 ns,      2.707 to 2.907 ns,
+                            skew 0.172 ns           skew 0.266 ns           skew 0.200 ns
+register edge, ss           0.205 ns                0.210 ns                0.214 ns
+``clk_link`` skew           0.048 ns                0.077 ns                0.153 ns
 ==========================  ======================  ======================  ======================
 
-The layout flow's own timing after the final stage: setup +0.861 ns
-(base), +0.460 ns (grade), +1.045 ns (compact), hold +0.086, +0.088 and
-+0.056 ns. Sign-off's figures are in r44. The picture of the base's routed
-layout is ``runs/r43_b1_base_final.png``, written by ``flow/picture.tcl``
-from its final DEF of commit e0a4fc2.
+The layout flow's own timing after the final stage of commit 312acbf:
+setup +1.313 ns (base), +0.015 ns (grade), +0.999 ns (compact), hold
++0.081, +0.085 and +0.051 ns. Sign-off's figures are in r44. The picture
+of the base's routed layout is ``runs/r43_b1_base_final.png``, written by
+``flow/picture.tcl`` from its final DEF of commit 312acbf.
+
+Leaf edges and a last slew repair
+---------------------------------
+
+A whole sign-off run of the base on the layouts of commit 982eaa2 failed
+its clocks check (seven register clock pins behind one ``buf_8`` leaf in
+the register region, 151.12 ps at the typical corner against 150 ps, 0.238
+ns at the slow one) and its electrical check (a ``clkinv_16`` left by
+timing repair at global route drove seven gates 1.2 mm away at 1.079 ns
+against 1 ns). Commit 312acbf adds a clock tree step that upsizes a builder
+buffer whose registers see an estimated edge above 0.19 ns at the slow
+corner, where that does not grow the core skew, and a last
+``repair_design`` with a 20% slew margin after timing repair at global
+route. With a bound of 0.21 ns the base still read 0.238 ns once routed.
+The bound of 0.19 ns brought every level's edges to at most 0.214 ns and
+left the base and the derivative within 0.25 ns of skew, but the grade's
+skew rose from 0.215 to 0.266 ns: the upsized leaves came earlier than the
+estimate had them. The grade's own clock report therefore fails, and is
+listed as open.
 
 Top-level trial
 ---------------
@@ -91,4 +113,4 @@ holds the port net from later repair (commit 982eaa2). The routed stages
 were run again from there, so placement and clock tree are those above.
 
 What was not tried: a placement that spreads the payload FIFO again, and
-useful skew. The grade's margin to 0.25 ns of skew is 35 ps.
+useful skew.

@@ -109,3 +109,11 @@ r41,usb3_video,c3296d6,3,release,0.867,0.00,,,0.058,0,0,32790,411420,48.7,r41_re
 r41,usb3_video_eco,c3296d6,3,release,0.867,0.00,,,0.094,0,0,32790,411418,48.7,r41_release.rst
 r41,usb3_video_100,c3296d6,3,release,0.619,0.00,,,0.072,0,0,34077,418650,48.8,r41_release.rst
 r41,usb3_video_compact,c3296d6,3,release,1.524,0.00,,,0.072,0,0,31716,400906,62.4,r41_release.rst
+r42,usb3_video,8c9afb7,3,bench,,,,,,,,,,,r42_rtl_faults_bench.rst
+r43,usb3_video,312acbf,3,final,1.313,0.00,,,0.081,0,0,,,,r43_b1_layouts.rst
+r43,usb3_video_100,312acbf,3,final,0.015,0.00,,,0.085,0,0,,,,r43_b1_layouts.rst
+r43,usb3_video_compact,312acbf,3,final,0.999,0.00,,,0.051,0,0,,,,r43_b1_layouts.rst
+r44,usb3_video,312acbf,3,signoff,1.242,0.00,,,0.077,0,0,32621,413134,48.7,r44_b1_signoff.rst
+r44,usb3_video_eco,312acbf,3,signoff,1.242,0.00,,,0.080,0,0,32621,413135,48.7,r44_b1_signoff.rst
+r44,usb3_video_100,312acbf,3,signoff,0.248,0.00,,,0.079,0,0,33469,412578,48.7,r44_b1_signoff.rst
+r44,usb3_video_compact,312acbf,3,signoff,1.207,0.00,,,0.043,0,0,31697,405738,62.5,r44_b1_signoff.rst

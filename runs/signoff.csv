@@ -14,21 +14,21 @@ usb3_video,setup_slack_ns,1.24225
 usb3_video,synth_cells,22593
 usb3_video,timed_endpoints,38065
 usb3_video,wire_length_um,2.46508e+06
-usb3_video_100,bench_cycles,7550
+usb3_video_100,bench_cycles,7556
 usb3_video_100,bench_packet_link_cycles,131
-usb3_video_100,cell_area_um2,418459
+usb3_video_100,cell_area_um2,412578
 usb3_video_100,core_area_um2,5.63544e+06
 usb3_video_100,die_area_um2,5.79909e+06
-usb3_video_100,excepted_endpoints,2040
-usb3_video_100,exceptions,56
-usb3_video_100,hold_slack_ns,0.072047
-usb3_video_100,max_delays_ns,86
+usb3_video_100,excepted_endpoints,2036
+usb3_video_100,exceptions,50
+usb3_video_100,hold_slack_ns,0.079344
+usb3_video_100,max_delays_ns,91
 usb3_video_100,period_ns,10
-usb3_video_100,power_mw,81.6238
-usb3_video_100,setup_slack_ns,0.619379
-usb3_video_100,synth_cells,23617
-usb3_video_100,timed_endpoints,37822
-usb3_video_100,wire_length_um,2.64696e+06
+usb3_video_100,power_mw,83.2201
+usb3_video_100,setup_slack_ns,0.248469
+usb3_video_100,synth_cells,22929
+usb3_video_100,timed_endpoints,38239
+usb3_video_100,wire_length_um,2.64691e+06
 usb3_video_100_a1,bench_cycles,7550
 usb3_video_100_a1,bench_packet_link_cycles,131
 usb3_video_100_a1,cell_area_um2,418459
