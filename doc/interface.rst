@@ -922,7 +922,10 @@ After a core reset all streams are halted and disabled, every stream owes
 ERDY (see Flow control), all banks are free and the counters are 0. After a
 fabric reset alone the core-side registers keep their values.
 After the first word of a packet that was lost to ``lrx_ready`` falling, the
-receive side discards the rest up to the next ``lrx_first``.
+receive side discards the rest up to the next ``lrx_first``. A packet whose
+first word the receive side had taken when the receive FIFO was emptied is
+discarded as well, so that a word without ``lrx_first`` after the reset can
+never complete it.
 
 Minimum length
 ~~~~~~~~~~~~~~
@@ -1061,7 +1064,7 @@ functional meaning. Functional operation needs ``scan_mode`` = 0 and
 Revisions
 ---------
 
-This note describes revision B1. A1 and B0 differ from it in the three
+This note describes revision B1. A1 and B0 differ from it in the four
 faults that B1 mends, and A0 also in the value of ID and in the events
 that set IRQ_STATUS[3].
 
@@ -1083,7 +1086,7 @@ that set IRQ_STATUS[3].
      - Respin of all layers with A1's function and no change at the ports or in the registers. The changes are in power, the clock tree, the antenna diodes at the input pins, the supply grid and the placement of the register block.
    * - B1
      - 32'h5556_0002
-     - Respin of all layers with three faults mended. The header-only payload of a one-beat start-of-frame line carries its own frame's FID and presentation time, interrupt events close together no longer cancel, and each domain sees another domain's reset only at its own clock edges (see Resets).
+     - Respin of all layers with four faults mended. The header-only payload of a one-beat start-of-frame line carries its own frame's FID and presentation time, interrupt events close together no longer cancel, each domain sees another domain's reset only at its own clock edges, and a receive packet cut by a link reset is discarded (see Resets).
 
 A driver written for A0 runs unchanged on A1, B0 and B1, because no
 register bit was added and the link domain's event uses IRQ_STATUS[3],

@@ -10,6 +10,7 @@ module rx_parser #(
   input  logic                        rx_rd_valid,
   output logic                        rx_rd_ready,
   input  logic [73:0]                 rx_rd_data,
+  input  logic                        rx_rd_flush,
 
   // CONFIGURATION
   input  logic [6:0]                  cfg_device_address,
@@ -93,7 +94,9 @@ module rx_parser #(
 
   // PACKET TRACKING
   // Only two-word packets are header packets. A longer packet is dropped up to
-  // its last word. Byte enables are not looked at.
+  // its last word. Byte enables are not looked at. A flush of the receive FIFO
+  // ends an open packet, because the words that would have closed it are gone
+  // and the next word after the flush would otherwise be taken as its second.
   logic waiting_second;
   logic complete;
   logic crc_good;
@@ -108,7 +111,9 @@ module rx_parser #(
       itp_valid      <= 1'b0;
       stat_crc_error <= 1'b0;
     end else begin
-      if (rx_rd_valid) begin
+      if (rx_rd_flush) begin
+        waiting_second <= 1'b0;
+      end else if (rx_rd_valid) begin
         waiting_second <= word_first & ~word_last;
       end
       ack_valid      <= complete & crc_good & held_ack;

@@ -386,6 +386,7 @@ module usb3_video
   logic        rx_wr_ready;
   logic [73:0] rx_wr_data;
   logic        rx_wr_flush;
+  logic        rx_rd_flush;
   logic        rx_rd_valid;
   logic        rx_rd_ready;
   logic [73:0] rx_rd_data;
@@ -434,7 +435,7 @@ module usb3_video
     .rd_ready  (rx_rd_ready),
     .rd_data   (rx_rd_data),
     .rd_level  (),
-    .rd_flush  ()
+    .rd_flush  (rx_rd_flush)
   );
 
   rx_parser #(
@@ -446,6 +447,7 @@ module usb3_video
     .rx_rd_valid        (rx_rd_valid),
     .rx_rd_ready        (rx_rd_ready),
     .rx_rd_data         (rx_rd_data),
+    .rx_rd_flush        (rx_rd_flush),
     .cfg_device_address (cfg_device_address),
     .cfg_stream_enable  (cfg_stream_enable[NUM_STREAMS-1:0]),
     .cfg_endpoint       (cfg_endpoint[NUM_STREAMS-1:0]),
