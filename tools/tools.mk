@@ -19,7 +19,7 @@ define layout_stage
 	STAGE=$(1) IN_FILE=$(2) STAGE_DIR=$(BUILD)/$(1) laypnr -exit flow/$(LAYOUT_SCRIPT_$(1)).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s"; \
-	grep -E "^(FLOORPLAN|SCAN|PIXEL|PORT|SPARE|SRAM|SLACK|ROUTE|LIMITS)" $(BUILD)/$(1)/$(1).log || true
+	grep -E "^(FLOORPLAN|SCAN|PIXEL|PORT|SPARE|SRAM|SLACK|ROUTE|LIMITS|BALANCE)" $(BUILD)/$(1)/$(1).log || true
 endef
 
 LAYOUT_SCRIPT_floorplan := floorplan
@@ -33,6 +33,7 @@ LAYOUT_SCRIPT_cts       := clock_tree
 LAYOUT_SCRIPT_diodes    := pin_diodes
 LAYOUT_SCRIPT_grt       := global_route
 LAYOUT_SCRIPT_route     := detail_route
+LAYOUT_SCRIPT_balance   := clock_balance
 LAYOUT_SCRIPT_final     := final
 
 # EQUIVALENCE
