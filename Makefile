@@ -52,11 +52,12 @@ CTS_DB        := $(BUILD)/cts/$(DESIGN_TOP).odb
 DIODES_DB     := $(BUILD)/diodes/$(DESIGN_TOP).odb
 GRT_DB        := $(BUILD)/grt/$(DESIGN_TOP).odb
 ROUTE_DB      := $(BUILD)/route/$(DESIGN_TOP).odb
+BALANCE_DB    := $(BUILD)/balance/$(DESIGN_TOP).odb
 FINAL_DB      := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_DEF     := $(BUILD)/final/$(DESIGN_TOP).def
 FINAL_GDS     := $(BUILD)/final/$(DESIGN_TOP).gds
 
-.PHONY: pin-tables views synth floorplan scan grid gpl spares place cts diodes grt route final handoff handoff-commit feed-points picture check-place \
+.PHONY: pin-tables views synth floorplan scan grid gpl spares place cts diodes grt route balance final handoff handoff-commit feed-points picture check-place \
         check-floorplan-fails check-floorplan-compact-fails check-spares check-spares-fails spare-table clock-report clock-report-fails equiv clean-flow
 .DELETE_ON_ERROR:
 
@@ -78,6 +79,7 @@ cts: $(CTS_DB)
 diodes: $(DIODES_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
+balance: $(BALANCE_DB)
 final: $(FINAL_DB) $(FINAL_GDS)
 picture: $(BUILD)/place.png
 
@@ -134,8 +136,11 @@ $(GRT_DB): flow/global_route.tcl flow/load.tcl $(DIODES_DB)
 $(ROUTE_DB): flow/detail_route.tcl flow/load.tcl $(GRT_DB)
 	$(call layout_stage,route,$(GRT_DB))
 
-$(FINAL_DB): flow/final.tcl flow/load.tcl $(ROUTE_DB)
-	$(call layout_stage,final,$(ROUTE_DB))
+$(BALANCE_DB): flow/clock_balance.tcl flow/load.tcl $(ROUTE_DB)
+	$(call layout_stage,balance,$(ROUTE_DB))
+
+$(FINAL_DB): flow/final.tcl flow/load.tcl $(BALANCE_DB)
+	$(call layout_stage,final,$(BALANCE_DB))
 
 # GDS
 # KLayout merges the kit's cell and SRAM layouts into the routed DEF.

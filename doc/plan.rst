@@ -234,8 +234,8 @@ Clock tree and scan
 The core clock enters at the ``clk_core`` pin on the south edge, in the gap
 between bank columns 1 and 2. A root inverter stands above the pin, and the
 trunk runs north through the gap to the channel's centre line, then west and
-east along it. Each of the six regions of the strip has one tap on the trunk,
-at the mean x of the clock pins that it drives:
+east along it. Each half of the six regions of the strip has a tap on the
+trunk, midway between the outermost clock pins that it drives:
 
 =======  ===========================  =========================================
 region   extent                       sinks
@@ -248,10 +248,11 @@ east     east of bank 3 to the core   read-bus capture, packetizer, parser,
          edge                         scheduler, crossings
 =======  ===========================  =========================================
 
-A region whose registers all sit behind clock gates of other regions gets no
-tap. The tree builder grows a tree under each tap and adds delay on the trunk
-ahead of the taps that it reaches early, so that all core clock pins land
-together. The link and fabric trees at the east end are the builder's own.
+A half region whose registers all sit behind clock gates of other regions
+gets no tap. The tree builder grows a tree under each tap and balances the
+taps below them, so that all core clock pins land together. The link and
+fabric trees at the east end are the builder's own, and the link's clock
+gates are copied as the core's are (Gated branches).
 
 The farthest core registers, at the west end of the line writer, lie about
 3.6 mm of Manhattan wire from the pin: 0.6 mm up the gap to the channel,
@@ -313,8 +314,10 @@ registers behind the parser's hold gate lay between x = 1,817 and
 4,022 um, that gated branch took 2.1 ns, and the core insertion came out at
 3.98 ns (4.26 ns when that layout is rebuilt with the present tools).
 
-Every core clock gate whose registers spread wider than half a bank column
-(381 um) is therefore copied into each half region that holds some of them.
+Every core or link clock gate whose registers spread wider than half a bank
+column (381 um) is therefore copied into each half region that holds some of
+them. The payload FIFO's output register is on the link clock, and spread
+over 1.4 mm it once held every link register 1.5 ns behind its gate (r45).
 Each copy keeps the gate's enable and test enable, drives only the
 registers of its half region and is placed at their centroid. A gated
 branch then never spans more than half a region, so its delay no longer
@@ -1044,10 +1047,11 @@ Skew is held to 0.25 ns. The tree is built so (r30):
 
 * The trunk's nets are held from the tree builder, which builds only below
   the taps and balances them there. Nothing is added on the trunk.
-* Each tap stands midway between its outermost clock pins, and a region
-  that clocks fewer than 200 registers hangs on its neighbour's tap toward
-  the root, so the east region shares bank 3's tap and the trunk has 12
-  cells.
+* Each half region's tap stands midway between its outermost clock pins,
+  and a half region that clocks fewer than 200 registers hangs on its
+  neighbour's tap toward the root, so the trunk has 16 or 17 cells. With a
+  tap per region, a tap drove up to 0.24 pF of the builder's first cells,
+  and the builder's trees came out 0.14 to 0.19 ns later (r45).
 * Every core clock gate, copies included, stands at the middle of its own
   registers, and each SRAM gate 6 um west of its macro, level with
   ``clk0``. After the tree, each SRAM gate is sized and fed from the net of
@@ -1064,7 +1068,15 @@ Skew is held to 0.25 ns. The tree is built so (r30):
   all come more than 75 ps early gets a buffer in front of it, where that
   lowers the core skew. An SRAM gate may also sit behind a clock delay
   buffer (``clkdlybuf4s``), and no SRAM choice may spread the core's clock
-  pins more (r43).
+  pins more (r43). A builder buffer is judged against its own clock's
+  registers, core or link.
+* Once the block is routed, a stage of its own extracts it and closes the
+  core and link trees to within 30 ps of both limits: clock cells are
+  resized, and delay cells added or removed ahead of leaves and gates,
+  each where it fits without moving another cell, and their nets are
+  routed again. A choice may make no sink later than the latest nor widen
+  the spread, and the stage judges every choice on the extracted wires
+  (r45).
 
 Pins
 ~~~~

@@ -31,8 +31,10 @@ proc region_of {x} {
 # The tree builder balances the core tree to its slowest branch, and a gate whose registers lie
 # far apart needs a long branch of its own (one spread over 2.2 mm added 0.9 ns to the whole
 # core, and payload FIFO entries spread over 600 um took 1.43 ns from gate to last register).
-# A core clock gate whose registers spread wider than half a bank column therefore gets a copy
-# for each further half region that holds some of them, with the same enable and test enable.
+# A core or link clock gate whose registers spread wider than half a bank column therefore gets a
+# copy for each further half region that holds some of them, with the same enable and test
+# enable. The link tree is balanced the same way to its slowest gate, and the payload FIFO's
+# output register, spread over 1.4 mm, once held every link register 1.5 ns behind its gate.
 # Every gate and copy stands at the middle of its own registers, since the placer leaves some
 # gates by their enable logic up to 700 um away.
 set column_pitch [expr {[lindex $column_starts 1] - [lindex $column_starts 0]}]
@@ -52,7 +54,7 @@ set copies 0
 foreach inst [$block getInsts] {
     if {![string match *lclkp* [[$inst getMaster] getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || [$clock_net getName] ne "clk_core"} continue
+    if {$clock_net eq "NULL" || [$clock_net getName] ni {clk_core clk_link}} continue
     incr gates
     set gated_net [[$inst findITerm GCLK] getNet]
 
@@ -107,7 +109,7 @@ foreach inst [$block getInsts] {
         $gate setPlacementStatus PLACED
     }
 }
-puts "CLOCK $gates core clock gates, $split spread wider than [expr {$split_width / $dbu}] um, $copies copies added"
+puts "CLOCK $gates core and link clock gates, $split spread wider than [expr {$split_width / $dbu}] um, $copies copies added"
 
 # SRAM CLOCK GATES
 # Each SRAM macro has a clock gate of its own that drives clk0 alone. The placer leaves it by

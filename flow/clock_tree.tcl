@@ -110,11 +110,29 @@ foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered 
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {![string match *lclkp* $master] && $master ne $::env(SRAM)} { lappend core_pins $pin }
 }
-proc core_spread {} {
-    set arrivals [lmap pin $::core_pins { get_property $pin arrival_max_rise }]
+proc clock_spread {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
     return [list [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
         [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
+proc core_spread {} { clock_spread $::core_pins }
+
+# The steps that balance a buffer, rather than a core gate, judge it by the spread and mean of
+# its own clock's registers. Judged against the core, link branches were moved towards the core
+# mean, 0.7 ns after their own, and the link skew grew to 0.54 ns.
+set link_pins {}
+foreach pin [all_registers -clock clk_link -rise_clock clk_link -edge_triggered -clock_pins] {
+    if {![string match *lclkp* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend link_pins $pin }
+}
+set clock_of_pin [dict create]
+foreach pin $core_pins { dict set clock_of_pin [get_full_name $pin] clk_core }
+foreach pin $link_pins { dict set clock_of_pin [get_full_name $pin] clk_link }
+set clock_pin_lists [dict create clk_core $core_pins clk_link $link_pins]
+proc clock_of {pin} {
+    set name [get_full_name $pin]
+    return [expr {[dict exists $::clock_of_pin $name] ? [dict get $::clock_of_pin $name] : ""}]
+}
+proc own_spread {clock} { clock_spread [dict get $::clock_pin_lists $clock] }
 set sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 set delay_cells {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 dict for {name location} $sram_gates {
@@ -206,9 +224,9 @@ dict for {name location} $sram_gates {
 # the edge on once an SRAM gate has left its net. Such a branch misses the balance of the rest.
 # On the integrated base three registers came 0.11 ns after all others and both bank 2 SRAM
 # clocks 0.14 ns after the mean. Every such buffer whose clock pins stray more than half the
-# builder's skew bound from the core mean is tried in each size on each net of its own polarity
+# builder's skew bound from its clock's mean is tried in each size on each net of its own polarity
 # back to its tap, and the registers of a leaf are also tried on its feeding net. The choice
-# with the least core skew is kept, the branch's own distance from the mean deciding within
+# with the least skew of that clock is kept, the branch's own distance from the mean deciding within
 # 2 ps, as long as no clock pin edge of the branch or its feeding net exceeds 0.15 ns, or the
 # built branch's own edge, to within 1 ps, where that is slower. A fixed 0.15 ns once barred
 # every size of a buf_2 above a leaf edge of 0.186 ns and left 24 registers 0.2 ns late.
@@ -249,7 +267,9 @@ foreach name $chained {
     set sinks [lmap iterm [$out getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
     set pins [clock_pins_below $out]
     if {![llength $pins]} continue
-    lassign [core_spread] skew_before mean
+    set clock [clock_of [lindex $pins 0]]
+    if {$clock eq ""} continue
+    lassign [own_spread $clock] skew_before mean
     set stray [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin arrival_max_rise] - $mean)} }]]
     if {$stray <= $least_stray} continue
 
@@ -295,7 +315,7 @@ foreach name $chained {
             replace_cell $cell $size
         }
         estimate_parasitics -placement
-        lassign [core_spread] skew
+        lassign [own_spread $clock] skew
         set edge_pins [concat $pins [register_pins [$feed getITerms]]]
         set slew [tcl::mathfunc::max {*}[lmap pin $edge_pins { get_property $pin slew_max }]]
         set error [tcl::mathfunc::max {*}[lmap pin $pins { expr {abs([get_property $pin arrival_max_rise] - $mean)} }]]
@@ -333,9 +353,9 @@ foreach name $chained {
         set net $next
     }
     estimate_parasitics -placement
-    puts [format "CLOCK chained buffer %s, %d clock pins %.3f ns from the mean: %s %s as %s, core skew %.3f to %.3f ns" $name \
-        [llength $pins] $stray [expr {$kind eq "join" ? "joined to" : "fed from"}] [$feed getName] $size $skew_before \
-        [lindex [core_spread] 0]]
+    puts [format "CLOCK chained buffer %s, %d clock pins %.3f ns from the mean: %s %s as %s, %s skew %.3f to %.3f ns" $name \
+        [llength $pins] $stray [expr {$kind eq "join" ? "joined to" : "fed from"}] [$feed getName] $size $clock $skew_before \
+        [lindex [own_spread $clock] 0]]
 }
 
 # CORE CLOCK GATES
@@ -454,7 +474,7 @@ foreach leaf [lsort -real -decreasing -index 1 $early] {
 # the slow one, and the builder's 0.22 ns aim let a few leaves reach 0.238 ns once routed,
 # where this estimate read at most 0.21 ns. Each builder buffer whose registers see an
 # estimated edge above 0.19 ns at the slow corner takes the smallest larger size that brings
-# them below it, or the one that comes nearest, as long as the core skew does not grow.
+# them below it, or the one that comes nearest, as long as the skew of its clock does not grow.
 set edge_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set edge_limit_ns 0.19
 foreach inst [$block getInsts] {
@@ -468,7 +488,9 @@ foreach inst [$block getInsts] {
     set before [[$inst getMaster] getName]
     set built_width [[$inst getMaster] getWidth]
     set built_edge $edge
-    lassign [core_spread] skew_before
+    set clock [clock_of [lindex $pins 0]]
+    if {$clock eq ""} continue
+    lassign [own_spread $clock] skew_before
     set best $before
     set best_edge $edge
     foreach size $edge_sizes {
@@ -476,7 +498,7 @@ foreach inst [$block getInsts] {
         replace_cell $cell $size
         estimate_parasitics -placement
         set edge [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
-        lassign [core_spread] skew
+        lassign [own_spread $clock] skew
         if {$skew <= $skew_before + 0.002 && $edge < $best_edge} {
             set best $size
             set best_edge $edge
@@ -485,8 +507,8 @@ foreach inst [$block getInsts] {
     }
     replace_cell $cell $best
     estimate_parasitics -placement
-    puts [format "CLOCK leaf edge %s, %d clock pins: %.3f ns as %s, %.3f ns as %s, core skew %.3f to %.3f ns" $name \
-        [llength $pins] $built_edge $before $best_edge $best $skew_before [lindex [core_spread] 0]]
+    puts [format "CLOCK leaf edge %s, %d clock pins: %.3f ns as %s, %.3f ns as %s, %s skew %.3f to %.3f ns" $name \
+        [llength $pins] $built_edge $before $best_edge $best $clock $skew_before [lindex [own_spread $clock] 0]]
 }
 
 # The spare flops are kept from repair again.
