@@ -113,8 +113,8 @@ reason = "NONSEQ and SEQ differ only in ahb_htrans[0]; no register has a field a
 start = "$base.def"
 keep = ["ports", "clock_tree", "logic", "placement", "outline", "pins", "pin_order"]
 layers = ["met4", "met5"]
-except = ["pix_*", "net867", "output299"]
-reason = "the late change moves the pixel pins to the west fifth of the north edge, and the diode of each pixel input (pin_diode_pix_*) to the free site nearest its new pin; pix_tready's output buffer (output299) is resized for the longer wire to its new pin and legalized one site west, and its input net (net867) is routed again"
+except = ["pix_*", "net6975", "output299"]
+reason = "the late change moves the pixel pins to the west fifth of the north edge, and the diode of each pixel input (pin_diode_pix_*) to the free site nearest its new pin; pix_tready's output buffer (output299) is resized in place for the longer wire to its new pin, and its input net (net6975) is routed again"
 
 # CHANGED CELLS
 [[goal]]
