@@ -108,13 +108,15 @@ reason = "NONSEQ and SEQ differ only in ahb_htrans[0]; no register has a field a
 # it is left out. The grid check holds the rails.
 # The 77 diodes of the pixel inputs (pin_diode_pix_*) move with their pins. This check does
 # not see diode cells, and an except entry that matches no change fails it, so they are named
-# here and in the reason. The flow's own count of changed cells includes them.
+# here and in the reason. The flow's own count of changed cells includes them. pix_tready's
+# output buffer is resized where it stands, which the kept items allow, so it needs no entry
+# here unless a rebuilt base makes the legalizer move it.
 [frozen]
 start = "$base.def"
 keep = ["ports", "clock_tree", "logic", "placement", "outline", "pins", "pin_order"]
 layers = ["met4", "met5"]
-except = ["pix_*", "net6975", "output299"]
-reason = "the late change moves the pixel pins to the west fifth of the north edge, and the diode of each pixel input (pin_diode_pix_*) to the free site nearest its new pin; pix_tready's output buffer (output299) is resized in place for the longer wire to its new pin, and its input net (net6975) is routed again"
+except = ["pix_*"]
+reason = "the late change moves the pixel pins to the west fifth of the north edge, and the diode of each pixel input (pin_diode_pix_*) to the free site nearest its new pin"
 
 # CHANGED CELLS
 [[goal]]
