@@ -301,7 +301,7 @@ spare-table: $(FINAL_DB)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/gpl $(BUILD)/spares $(BUILD)/stitch $(BUILD)/place \
-	    $(BUILD)/cts $(BUILD)/diodes $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(BUILD)/handoff $(BUILD)/place.png
+	    $(BUILD)/cts $(BUILD)/diodes $(BUILD)/grt $(BUILD)/route $(BUILD)/balance $(BUILD)/final $(BUILD)/handoff $(BUILD)/place.png
 
 # 100 MHZ SPEED GRADE
 # The grade is built from the same sources in its own folder, with the core period of its
