@@ -422,6 +422,75 @@ proc try_branch {name pins clock pass} {
     return [list $kind $choice $value]
 }
 
+# CHANGES
+# The cells added or resized since the snapshot are legalized with every other cell held, and
+# every net that a changed or moved cell touches is routed again. Returns the changed count.
+proc route_changes {before label} {
+    set block $::block
+    set moving {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend moving $name
+        }
+    }
+    if {![llength $moving]} {
+        global_route -end_incremental
+        return 0
+    }
+    set_placement_padding -instances [get_cells [lmap name $moving { string map {\\ {} [ \\[ ] \\]} $name }]] -left 1 -right 1
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving [$inst getName]] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    global_connect
+
+    set rerouted [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set rerouted [$net getName] $net
+        }
+    }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "BALANCE $label: [llength $moving] cells changed, [dict size $rerouted] nets routed again"
+    set tag [string map {{ } _} $label]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+        -output_drc $::env(STAGE_DIR)/route_drc_$tag.rpt -verbose 1
+    set violations [check_antennas -report_file $::env(STAGE_DIR)/antenna_$tag.rpt]
+    puts "BALANCE $label: $violations antenna violations"
+    if {$violations} {
+        set placed [lmap inst [$block getInsts] { $inst getName }]
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $placed [$inst getName]] >= 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        global_connect
+        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+            -output_drc $::env(STAGE_DIR)/route_drc_$tag.rpt -verbose 1
+    }
+    return [llength $moving]
+}
+
 # ROUNDS
 # Each round tries every branch that holds a sink outside its clock's window, the farthest first,
 # and keeps for each the choice that brings the clock nearest its window. Sizes are tried first
@@ -488,74 +557,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
     }
 
-    # Move the booked cells, legalize the changed cells alone, then route every net that a
-    # changed or moved cell touches.
+    # Move the booked cells, then legalize and route the changes.
     dict for {name spot} $booked {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} continue
         $inst setLocation [lindex $spot 0] [row_y [lindex $spot 1]]
     }
     set booked [dict create]
-    set moving {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-            lappend moving $name
-        }
-    }
-    if {![llength $moving]} {
-        global_route -end_incremental
-        break
-    }
-    set_placement_padding -instances [get_cells [lmap name $moving { string map {\\ {} [ \\[ ] \\]} $name }]] -left 1 -right 1
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving [$inst getName]] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
-    global_connect
+    if {![route_changes $before "round $round"]} break
+}
 
-    set rerouted [dict create]
+# LONG WIRES
+# Sign-off's extraction read the grade's longest data wires about 6% slower than this stage's:
+# a 1.5 mm net from a timing repair inverter read 0.960 ns here and 1.015 ns there, over the
+# 1.0 ns limit. Where a pin's edge is above 0.9 ns on the extracted wires, repair_design buffers
+# its net, in this session alone, and the new cells and their nets are placed and routed as a
+# round's are.
+set_max_transition 0.9 [current_design]
+set long_wires [sta::max_slew_violation_count]
+puts "BALANCE long wires: $long_wires pins above 0.9 ns"
+if {$long_wires} {
+    global_route -start_incremental
+    set before [dict create]
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            dict set rerouted [$net getName] $net
-        }
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-    dict for {name net} $rerouted {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "BALANCE round $round: [llength $moving] cells changed, [dict size $rerouted] nets routed again"
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-        -output_drc $::env(STAGE_DIR)/route_drc_$round.rpt -verbose 1
-    set violations [check_antennas -report_file $::env(STAGE_DIR)/antenna_$round.rpt]
-    puts "BALANCE round $round: $violations antenna violations"
-    if {$violations} {
-        set placed [lmap inst [$block getInsts] { $inst getName }]
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $placed [$inst getName]] >= 0} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        detailed_placement
-        foreach inst $locked { $inst setPlacementStatus PLACED }
-        global_connect
-        detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
-            -output_drc $::env(STAGE_DIR)/route_drc_$round.rpt -verbose 1
-    }
+    repair_design
+    route_changes $before "long wires"
+    extract long_wires
+    puts "BALANCE long wires: [sta::max_slew_violation_count] pins above 0.9 ns once routed"
 }
 check_wiring
 
