@@ -1051,7 +1051,7 @@ Skew is held to 0.25 ns. The tree is built so (r30):
   and a half region that clocks fewer than 200 registers hangs on its
   neighbour's tap toward the root, so the trunk has 16 or 17 cells. With a
   tap per region, a tap drove up to 0.24 pF of the builder's first cells,
-  and the builder's trees came out 0.14 to 0.19 ns later (r45).
+  and the routed trees' latest arrivals came 0.12 to 0.24 ns later (r45).
 * Every core clock gate, copies included, stands at the middle of its own
   registers, and each SRAM gate 6 um west of its macro, level with
   ``clk0``. After the tree, each SRAM gate is sized and fed from the net of

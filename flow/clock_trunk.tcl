@@ -15,10 +15,10 @@ proc um {value} { return [expr {$value / double($::dbu)}] }
 # pins that it drives: flops and clock gates, the SRAM macros' own gates among them. With one tap
 # a region, a tap drove up to 0.24 pF of the builder's first cells and wire, its edge reached
 # 0.38 ns, and trees of up to 2,500 pins came out at 3.0 to 3.1 ns of insertion on the base and
-# the grade. Half regions took the builder's trees 0.14 to 0.19 ns earlier on all three levels. A
-# half region whose pins clock fewer than tap_least_registers registers has no tap of its own and
-# hangs on the next one toward the root, which saves a trunk piece and the tap's early, lightly
-# loaded tree.
+# the grade. Half regions brought the routed trees' latest arrivals 0.12 to 0.24 ns earlier on
+# all three levels. A half region whose pins clock fewer than tap_least_registers registers has
+# no tap of its own and hangs on the next one toward the root, which saves a trunk piece and the
+# tap's early, lightly loaded tree.
 set channel_bottom [um [lindex [lsort -integer [lmap box $macro_boxes {
     expr {[$box yMin] == [$core yMin] ? [$box yMax] : [$core yMin]} }]] end]]
 set channel_top [um [lindex [lsort -integer [lmap box $macro_boxes {
