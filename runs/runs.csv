@@ -117,3 +117,10 @@ r44,usb3_video,312acbf,3,signoff,1.242,0.00,,,0.077,0,0,32621,413134,48.7,r44_b1
 r44,usb3_video_eco,312acbf,3,signoff,1.242,0.00,,,0.080,0,0,32621,413135,48.7,r44_b1_signoff.rst
 r44,usb3_video_100,312acbf,3,signoff,0.248,0.00,,,0.079,0,0,33469,412578,48.7,r44_b1_signoff.rst
 r44,usb3_video_compact,312acbf,3,signoff,1.207,0.00,,,0.043,0,0,31697,405738,62.5,r44_b1_signoff.rst
+r45,usb3_video,f86f699,3,final,1.548,0.00,4.523,3.939,0.044,0,0,,,,r45_rx_flush_layouts.rst
+r45,usb3_video_100,ec6091a,3,final,0.792,0.00,1.434,4.534,0.070,0,0,,,,r45_rx_flush_layouts.rst
+r45,usb3_video_compact,f86f699,3,final,0.963,0.00,4.368,4.070,0.048,0,0,,,,r45_rx_flush_layouts.rst
+r46,usb3_video,f17d526,3,signoff,1.391,0.00,,,0.053,0,0,32619,410912,48.7,r46_b1_signoff.rst
+r46,usb3_video_eco,5ea9b1a,3,signoff,1.391,0.00,,,0.089,0,0,32619,410913,48.7,r46_b1_signoff.rst
+r46,usb3_video_100,ec6091a,3,signoff,0.542,0.00,,,0.068,0,0,34939,424079,48.9,r46_b1_signoff.rst
+r46,usb3_video_compact,f17d526,3,signoff,1.191,0.00,,,0.053,0,0,31779,401259,62.4,r46_b1_signoff.rst
