@@ -73,9 +73,8 @@ proc spread {clock} {
 # at the latest sink if that comes sooner, and is as wide as the aimed skew. A choice may make no
 # sink of the clock later than the latest, nor earlier than the earliest or the aimed skew before
 # the new latest, whichever is earlier. It must then bring the clock's farthest sink nearer the
-# window, or the tried branch's own farthest sink at least 5 ps nearer. A looser rule, which let
-# early sinks fall to the window's start, took 209 choices on the grade and widened its routed
-# core skew from 0.203 to 0.388 ns.
+# window, or the tried branch's own farthest sink at least 5 ps nearer. Letting early sinks fall
+# further widens the tree, since each choice is judged alone.
 proc distance {pins low high} {
     set farthest 0.0
     foreach pin $pins {
@@ -568,11 +567,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 # LONG WIRES
-# Sign-off's extraction read the grade's longest data wires about 6% slower than this stage's:
-# a 1.5 mm net from a timing repair inverter read 0.960 ns here and 1.015 ns there, over the
-# 1.0 ns limit. Where a pin's edge is above 0.9 ns on the extracted wires, repair_design buffers
-# its net, in this session alone, and the new cells and their nets are placed and routed as a
-# round's are.
+# Sign-off's extraction reads a long data wire's edge up to about 6% slower than this stage's,
+# against a limit of 1.0 ns. Where a pin's edge is above 0.9 ns on the extracted wires,
+# repair_design buffers its net, with that limit set in this session alone, and the new cells
+# and their nets are placed and routed as a round's are.
 set_max_transition 0.9 [current_design]
 set long_wires [sta::max_slew_violation_count]
 puts "BALANCE long wires: $long_wires pins above 0.9 ns"
