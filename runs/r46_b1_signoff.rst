@@ -69,7 +69,9 @@ commit 4c4a9e3 in 865 s, beside the grade's whole sign-off run: function
 864 s, grade-bench 596 s, grade-early 96 s, early 93 s, checks 67 s,
 compact-early 60 s, the rest under a minute each. The commits after it
 change the balance stage's long-wire step, the grade's views and
-documents; none of them is a step of CI.
+documents; none of them is a step of CI. It passed again on a clean clone
+of commit 78d7aa3, with the machine to itself, in 850 s (function 850 s,
+grade-bench 568 s).
 
 Not run: a release run of ``make signoff`` on a clean clone of these
 commits. The notes of sign-off on each run were as before: equivalence
